@@ -1,0 +1,137 @@
+Design review
+=============
+
+Before design work started, the plan was checked against the customer's
+requirements by working concrete cases through it and recomputing its
+budgets, and only faults that could be shown with a failing case were kept.
+Every fix below is part of the Design plan and the Interface specification.
+Rows 10 and 11 were found later by reading the plan, and the last column names
+the testbench run (``test=NAME``) or the layout run that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lookups take every slot of one bank, so its buffered updates are never
+       written.
+       A tag then dies, and because a pass waited for the buffer to drain, the
+       pass never starts and the sweep bound cannot be met.
+     - high
+     - Buffered updates of a dying tag are dropped at once and the pass
+       starts without waiting, since the engines' writes clear that tag
+       anyway.
+     - ``test=saturate``, which recycles a tag while one bank is saturated
+       and checks that the pass starts at once, and ``test=context``
+   * - 2
+     - The update engine reads a set, lookups then hold back its write while
+       forced walker slots sweep that set and the pass ends.
+       The tag is reused by a new pair, and the late write puts the old pair's
+       ways back, where they hit.
+     - high
+     - Each engine collects every sweep mask that is active between taking
+       its entry and its write, and clears those tags in the written words.
+       The indirect table's engines do the same.
+     - ``test=update_hazards`` for every order of the two engines' steps,
+       and in the ECO revision for an update write held across a whole pass,
+       because only forced walker slots make that case possible
+   * - 3
+     - ``upd_ready`` cannot be combinational (640 + 640 + 35 ps is more than
+       the period), and once registered it falls too late, so two or three
+       updates already accepted reach a full buffer and are lost.
+     - high
+     - The top keeps a credit counter for each bank and for the indirect
+       table, and ``upd_ready`` is low while any counter is below the
+       in-flight depth of 3.
+     - ``test=saturate`` with ``upd_valid`` held and every accepted update
+       accounted for by the reference model, ``test=indirect``, and
+       ``test=random`` with two seeds
+   * - 4
+     - In the ECO, the walker cannot request its write in the cycle after its
+       read, so a count of consecutive denied requests restarts there and a
+       set costs 35 or 36 cycles, 8,960 or 9,216 for a pass, against the
+       9,000-cycle requirement.
+     - high
+     - While a pass is active, every cycle without a walker grant counts as
+       denied, so a set costs at most 34 cycles and a pass 8,704 plus the
+       start and end latency.
+     - ``test=sweep`` in the ECO revision, which measures the sweep time with
+       lookups and updates to the bank in every cycle and prints it as a
+       figure
+   * - 5
+     - Under a rule that re-read a set after any update to it, updates to the
+       walker's set every few cycles make it read that set again and again.
+     - medium
+     - An update write to a set that the walker has read and not yet written
+       completes the walker's step, and the walker never reads a set twice.
+     - ``test=update_hazards`` with repeated updates to the set being swept
+   * - 6
+     - A pass clears only the ways whose tag is dead, so macro contents left
+       unknown by a core reset stay, and the first lookup after reset returns
+       an unknown hit.
+     - high
+     - After a core reset every tag is dead, and the first pass writes zeros
+       to every set without reading it, so lookups miss until it ends.
+     - the four-state reset simulation in Icarus, the gate-level simulations
+       of the sign-off command, and ``test=core_reset`` for the first
+       lookups after reset
+   * - 7
+     - The core raises the register acknowledge, and a core reset clears it
+       one cycle later.
+       The 1.2 ns pulse reaches the 10 ns domain only by chance, and its read
+       data is already cleared.
+     - high
+     - A core reset clears the core side of the handshake only while the
+       synchronized request is low, and a request that arrives during the
+       reset is acknowledged after it.
+     - ``test=core_reset`` with a reset during a register read and write and
+       an access in the first cycle after, ``test=cfg_reset`` and
+       ``test=registers``
+   * - 8
+     - The plan crossed the banks eastward on M7, but M7 is vertical in ASAP7,
+       the banks own M1 to M6 and M8 carries power, so no layer can cross a
+       bank from west to east.
+     - medium
+     - The eastward nets run on M4 and M6 in the middle channel and in the
+       north and south bands, buffered there, and M7 over the banks carries
+       north to south nets and the straps from M8 to the banks' M6 pins.
+     - top global route with no overflow
+   * - 9
+     - The macro's typical-only view gives 218 ps clock-to-output, about
+       90 ps faster than the slow corner that the kit's cells imply, and at the fast corner its 50 ps hold needs
+       buffers at most of a bank's 552 macro inputs, inside the channels that
+       congest first.
+     - medium
+     - The SDC derates the macro's arcs by 40% late and 10% early, the stage
+       budgets use 305 ps and 70 ps, the channels are sized with the hold
+       buffers counted, and figures that rest on the view are marked as
+       estimates.
+     - placed timing at SS with the derate, and the bank's global route after
+       hold repair
+   * - 10
+     - With a one-bit credit return, eight buffered updates of one tag that
+       are dropped in one cycle return a single credit, and a merge and a
+       write in the same cycle lose one as well.
+       The top's count then stays below the in-flight depth, and
+       ``upd_ready`` stays low until reset.
+     - high
+     - A bank returns a registered 4-bit count (``upd_credit``), and every
+       update that reaches it returns exactly one credit.
+     - ``test=saturate``
+   * - 11
+     - The top's limits give macro power only for its own two indirect macros
+       (8 mW).
+       The four banks hold 16 macros (64 mW) and about 88,000 cells whose
+       current also flows through the top's M9, M8 and M7, but a timing
+       abstract carries no current, so the top's 2% check could pass with most
+       of its load missing.
+     - high
+     - The top's sign-off configuration gives each ``btb_bank`` instance
+       16 mW for its macros plus its measured cell power, drawn at its M6
+       supply pins.
+     - the top's IR-drop run, not yet run
