@@ -178,6 +178,9 @@ Storage
 
 Each bank holds 256 sets of ``WAYS`` ways in four 256 x 128 macros (two when
 ``WAYS`` is 4).
+This implementation sets ``WAYS`` to 5, the value whose first synthesis came
+nearest the planned cell count (see the plan), so a bank holds 1,280 entries
+and the block 5,120.
 The tag macros T0 (ways 0 to 3) and T1 (ways 4 to 7) hold a 32-bit tag word
 for each way, and the target macros D0 and D1 hold the target bits [32:1] of
 the same ways.
@@ -557,8 +560,8 @@ address     name                  access  reset    contents
 Counters are 32 bits and wrap.
 Writing a counter loads the written value.
 A counter counts an event at the edge at which the event is registered:
-``LOOKUPS`` at edge 1, ``HITS`` and ``REPLAYS`` at edge 6, ``UPDATES`` at the
-acceptance edge, ``UPD_DROPPED`` at the end of the checking cycle,
+``LOOKUPS`` at edge 2 (from the capture registers), ``HITS`` and ``REPLAYS``
+at edge 6, ``UPDATES`` and ``UPD_DROPPED`` at the end of the checking cycle,
 ``CTX_*`` at the end of cycle c+1 and ``PASSES`` at the pass-end edge.
 A register write in the same cycle as an event loads the written value and
 the event is lost.
@@ -570,12 +573,22 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and are each
 synchronized by two flops of their own domain, for both assertion and
 release.
-When ``rst_n`` is sampled low at edge E, the internal core reset is active from
-the cycle after edge E+1, and every register of the top is cleared at edge
-E+2 and at each later edge while it stays active.
+The core reset passes one more register after its synchronizer, so that
+``upd_ready`` can fall one cycle before the reset acts.
+When ``rst_n`` is sampled low at edge E, the synchronized reset is low from the
+cycle after edge E+1, and ``upd_ready`` is cleared at edge E+2.
+The internal core reset is active from the cycle after edge E+2, and every
+register of the top is cleared at edge E+3 and at each later edge while it
+stays active.
+So ``upd_ready`` is low in every cycle in which the internal reset is active,
+and an update accepted in the cycle before is discarded with the other
+transfers in flight.
 When ``rst_n`` is sampled high at edge E, the internal reset is inactive from
-the cycle after edge E+1, and that cycle is the first cycle after reset.
-``cfg_rst_n`` acts alike on ``cfg_clk``.
+the cycle after edge E+2, and that cycle is the first cycle after reset.
+``cfg_rst_n`` acts with two edges only: when it is sampled low at a
+``cfg_clk`` edge E, the register-port reset is active from the cycle after edge
+E+1, and when it is sampled high at E, the cycle after edge E+1 is the first
+cycle after that reset.
 Every flop has a synchronous reset, apart from the synchronizers' data
 stages, which follow their input within two edges.
 The core reset must be held low for at least 4 ``clk`` cycles and the
@@ -586,8 +599,10 @@ Core reset (``rst_n``) alone
 
 While the internal core reset is active:
 
-* the lookup, update and context ports accept nothing, every ``pred_*`` output
-  and ``upd_ready`` is 0, and lookups in flight are discarded;
+* the lookup, update and context ports accept nothing, ``upd_ready`` is 0,
+  every ``pred_*`` output is 0 from the second cycle of the reset on (the
+  first still shows the last registered values), and lookups and updates in
+  flight are discarded;
 * the banks are reset one cycle after the top, since they register the
   reset at their pins;
 * the register port's core side performs no access, and its acknowledge is

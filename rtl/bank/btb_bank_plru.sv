@@ -1,7 +1,7 @@
 module btb_bank_plru
   import btb_pkg::*;
 #(
-  parameter int WAYS = 8
+  parameter int WAYS = 5
 ) (
   input  logic                 clk,
   input  logic                 reset,

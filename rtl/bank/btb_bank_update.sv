@@ -1,7 +1,7 @@
 module btb_bank_update
   import btb_pkg::*;
 #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 5,
   parameter int HALVES = 2
 ) (
   input  logic                               clk,

@@ -20,7 +20,8 @@ module btb_lookup_in (
   output logic [1:0][14:0] slot_high,
   output logic [1:0][7:0]  slot_indirect_set,
   output logic [1:0][5:0]  slot_indirect_hash,
-  output logic [4:0]       slot_ctx
+  output logic [4:0]       slot_ctx,
+  output logic [1:0]       captured_valid
 );
 
   logic [1:0]       fetch_valid;
@@ -190,5 +191,8 @@ module btb_lookup_in (
   assign slot_indirect_set = edge4_indirect_set;
   assign slot_indirect_hash = edge4_indirect_hash;
   assign slot_ctx = edge4_ctx;
+
+  // lookups are counted from the capture registers, a cycle after edge 1
+  assign captured_valid = edge1_valid;
 
 endmodule

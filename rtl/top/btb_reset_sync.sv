@@ -5,17 +5,24 @@ module btb_reset_sync (
   input  logic cfg_rst_n,
   output logic core_rst_n,
   output logic core_reset,
+  output logic core_reset_pending,
   output logic cfg_reset
 );
 
+  logic core_rst_n_sync;
+  logic core_reset_q;
   logic cfg_rst_n_sync;
 
-  // the banks register core_rst_n at their pins, one cycle behind the top
   btb_sync u_core_sync (
     .clk (clk),
     .d   (rst_n),
-    .q   (core_rst_n)
+    .q   (core_rst_n_sync)
   );
+
+  // one more stage, so that upd_ready can fall a cycle before the reset acts
+  always_ff @(posedge clk) begin
+    core_reset_q <= ~core_rst_n_sync;
+  end
 
   btb_sync u_cfg_sync (
     .clk (cfg_clk),
@@ -23,7 +30,11 @@ module btb_reset_sync (
     .q   (cfg_rst_n_sync)
   );
 
-  assign core_reset = ~core_rst_n;
+  assign core_reset = core_reset_q;
+  assign core_reset_pending = ~core_rst_n_sync;
+
+  // the banks register core_rst_n at their pins, one cycle behind the top
+  assign core_rst_n = ~core_reset_q;
   assign cfg_reset = ~cfg_rst_n_sync;
 
 endmodule

@@ -41,6 +41,8 @@ module btb_top (
 
   logic core_rst_n;
   logic core_reset;
+  logic core_reset_pending;
+  logic [1:0]       lookup_captured;
   logic cfg_reset;
 
   logic             enable;
@@ -127,6 +129,7 @@ module btb_top (
     .cfg_rst_n  (cfg_rst_n),
     .core_rst_n (core_rst_n),
     .core_reset (core_reset),
+    .core_reset_pending (core_reset_pending),
     .cfg_reset  (cfg_reset)
   );
 
@@ -153,7 +156,8 @@ module btb_top (
     .slot_high          (slot_high),
     .slot_indirect_set  (slot_indirect_set),
     .slot_indirect_hash (slot_indirect_hash),
-    .slot_ctx           (slot_ctx)
+    .slot_ctx           (slot_ctx),
+    .captured_valid     (lookup_captured)
   );
 
   btb_context u_context (
@@ -193,6 +197,7 @@ module btb_top (
   btb_update_in u_update_in (
     .clk             (clk),
     .reset           (core_reset),
+    .reset_pending   (core_reset_pending),
     .test_mode       (test_mode),
     .upd_valid       (upd_valid),
     .upd_pc          (upd_pc),
@@ -437,7 +442,7 @@ module btb_top (
     .dead_mask       (dead_mask),
     .pass_mask       (pass_mask),
     .sweep_length    (sweep_length),
-    .lookup_event    ({lookup_valid_1, lookup_valid_0}),
+    .lookup_event    (lookup_captured),
     .hit_event       (hit_event),
     .replay_event    (replay_event),
     .accept_event    (accept_event),

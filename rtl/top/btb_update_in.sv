@@ -1,6 +1,7 @@
 module btb_update_in (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_pending,
   input  logic             test_mode,
   input  logic             upd_valid,
   input  logic [47:0]      upd_pc,
@@ -111,16 +112,18 @@ module btb_update_in (
     assign credit_enough[unit] = (credit[unit] >= 4'd3);
   end
 
-  // three updates can be in flight behind the counters
+  // three updates can be in flight behind the counters; the synchronized reset clears
+  // upd_ready one cycle before the internal reset acts, so no update is taken during it
   always_ff @(posedge clk) begin
     if (reset) begin
       upd_ready <= 1'b0;
     end else begin
-      upd_ready <= &credit_enough;
+      upd_ready <= &credit_enough & ~reset_pending;
     end
   end
 
-  assign accept_event = accept;
+  // counted from the capture register, so the counter is off the input path
+  assign accept_event = update_valid;
   assign drop_event = drop;
 
 endmodule
