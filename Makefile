@@ -1,0 +1,195 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+BANK := build/btb_bank
+TOP := build/btb_top
+
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+
+RTL_COMMON := rtl/btb_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_BANK := $(sort $(wildcard rtl/bank/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+BANK_SHARED := flow/lib.tcl flow/btb_bank/settings.tcl
+TOP_SHARED := flow/lib.tcl flow/btb_top/settings.tcl
+
+.PHONY: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank views-bank
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
+.PHONY: ci-flow check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-fails clean-flow FORCE
+
+synth-bank: $(BANK)/1_synth.odb
+floorplan-bank: $(BANK)/2_floorplan.odb
+pdn-bank: $(BANK)/3_pdn.odb
+scan-bank: $(BANK)/4_scan.odb
+global-place-bank: $(BANK)/5_global_place.odb
+place-bank: $(BANK)/6_place.odb
+views-bank: $(BANK)/views/btb_bank.lef
+
+synth-top: $(TOP)/1_synth.odb
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+scan-top: $(TOP)/4_scan.odb
+global-place-top: $(TOP)/5_global_place.odb
+place-top: $(TOP)/6_place.odb
+
+# a stage reruns when the content of its inputs changes: each stamp holds their hashes and
+# is rewritten only when they differ
+stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# openroad stage: level, stage name, script, environment
+define stage
+	@mkdir -p build/$(1)
+	@start=$$(date +%s); \
+	if ! LEVEL=$(1) $(4) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit $(3) \
+	  > build/$(1)/$(2).log 2>&1; then tail -20 build/$(1)/$(2).log; exit 1; fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > build/$(1)/$(2).time
+	@cat build/$(1)/$(2).time
+endef
+
+# synthesis
+$(BANK)/synth.stamp: $(RTL_COMMON) $(RTL_BANK) flow/btb_bank/config.mk constraints/btb_bank.func.sdc FORCE
+	$(stamp)
+
+$(BANK)/1_synth.odb: $(BANK)/synth.stamp
+	@start=$$(date +%s); \
+	$(call ORFS,btb_bank) clean_synth > /dev/null; \
+	$(call ORFS,btb_bank) synth > $(BANK)/1_synth.log 2>&1; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" > $(BANK)/1_synth.time
+	cp $(call ORFS_RESULTS,btb_bank)/1_synth.odb $@
+	cp $(call ORFS_RESULTS,btb_bank)/1_2_yosys.v $(BANK)/1_synth.v
+	cp build/btb_bank/orfs/reports/asap7/btb_bank/base/synth_stat.txt $(BANK)/1_synth.rpt
+	@cat $(BANK)/1_synth.time
+
+$(TOP)/synth.stamp: $(RTL_COMMON) $(RTL_BANK) $(RTL_TOP) flow/btb_top/config.mk flow/btb_top/canonicalize.tcl \
+  constraints/btb_top.func.sdc \
+  $(BANK)/views/btb_bank.lef FORCE
+	$(stamp)
+
+$(TOP)/1_synth.odb: $(TOP)/synth.stamp
+	@start=$$(date +%s); \
+	$(call ORFS,btb_top) clean_synth > /dev/null; \
+	$(call ORFS,btb_top) synth > $(TOP)/1_synth.log 2>&1; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" > $(TOP)/1_synth.time
+	cp $(call ORFS_RESULTS,btb_top)/1_synth.odb $@
+	cp $(call ORFS_RESULTS,btb_top)/1_2_yosys.v $(TOP)/1_synth.v
+	cp build/btb_top/orfs/reports/asap7/btb_top/base/synth_stat.txt $(TOP)/1_synth.rpt
+	@cat $(TOP)/1_synth.time
+
+# bank stages
+$(BANK)/floorplan.stamp: flow/btb_bank/floorplan.tcl $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/2_floorplan.odb: $(BANK)/1_synth.odb $(BANK)/floorplan.stamp
+	$(call stage,btb_bank,2_floorplan,flow/btb_bank/floorplan.tcl)
+
+$(BANK)/pdn.stamp: flow/btb_bank/pdn.tcl $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/3_pdn.odb: $(BANK)/2_floorplan.odb $(BANK)/pdn.stamp
+	$(call stage,btb_bank,3_pdn,flow/btb_bank/pdn.tcl)
+
+$(BANK)/scan.stamp: flow/scan_replace.tcl $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/4_scan.odb: $(BANK)/3_pdn.odb $(BANK)/scan.stamp
+	$(call stage,btb_bank,4_scan,flow/scan_replace.tcl)
+
+$(BANK)/global_place.stamp: flow/global_place.tcl flow/scan_chains.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/5_global_place.odb: $(BANK)/4_scan.odb $(BANK)/global_place.stamp
+	$(call stage,btb_bank,5_global_place,flow/global_place.tcl)
+
+$(BANK)/place.stamp: flow/place.tcl flow/report.tcl constraints/btb_bank.func.sdc constraints/btb_bank.shift.sdc \
+  $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/6_place.odb: $(BANK)/5_global_place.odb $(BANK)/place.stamp
+	$(call stage,btb_bank,6_place,flow/place.tcl)
+	$(call stage,btb_bank,6_report_func,flow/report.tcl,MODE=func)
+	$(call stage,btb_bank,6_report_shift,flow/report.tcl,MODE=shift)
+
+$(BANK)/views.stamp: flow/views.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/views/btb_bank.lef: $(BANK)/6_place.odb $(BANK)/views.stamp
+	@mkdir -p $(BANK)/views
+	$(call stage,btb_bank,7_views_slow,flow/views.tcl,VIEW_CORNER=slow)
+	$(call stage,btb_bank,7_views_typical,flow/views.tcl,VIEW_CORNER=typical)
+	$(call stage,btb_bank,7_views_fast,flow/views.tcl,VIEW_CORNER=fast)
+
+# top stages
+$(TOP)/floorplan.stamp: flow/btb_top/floorplan.tcl $(TOP_SHARED) FORCE
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP)/floorplan.stamp
+	$(call stage,btb_top,2_floorplan,flow/btb_top/floorplan.tcl)
+
+$(TOP)/pdn.stamp: flow/btb_top/pdn.tcl $(TOP_SHARED) FORCE
+	$(stamp)
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
+	$(call stage,btb_top,3_pdn,flow/btb_top/pdn.tcl)
+
+$(TOP)/scan.stamp: flow/scan_replace.tcl $(TOP_SHARED) FORCE
+	$(stamp)
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/scan.stamp
+	$(call stage,btb_top,4_scan,flow/scan_replace.tcl)
+
+$(TOP)/global_place.stamp: flow/global_place.tcl flow/scan_chains.tcl constraints/btb_top.func.sdc $(TOP_SHARED) FORCE
+	$(stamp)
+$(TOP)/5_global_place.odb: $(TOP)/4_scan.odb $(TOP)/global_place.stamp
+	$(call stage,btb_top,5_global_place,flow/global_place.tcl)
+
+$(TOP)/place.stamp: flow/place.tcl flow/report.tcl constraints/btb_top.func.sdc constraints/btb_top.shift.sdc \
+  $(TOP_SHARED) FORCE
+	$(stamp)
+$(TOP)/6_place.odb: $(TOP)/5_global_place.odb $(TOP)/place.stamp
+	$(call stage,btb_top,6_place,flow/place.tcl)
+	$(call stage,btb_top,6_report_func,flow/report.tcl,MODE=func)
+	$(call stage,btb_top,6_report_shift,flow/report.tcl,MODE=shift)
+
+# continuous integration: the bank through global placement, held to its constraints
+ci-flow: $(BANK)/5_global_place.odb
+	$(call stage,btb_bank,ci_check_func,flow/ci_check.tcl,MODE=func)
+	$(call stage,btb_bank,ci_check_shift,flow/ci_check.tcl,MODE=shift)
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(BANK)/ci_check_*.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+
+# floorplan and scan targets
+check-floorplan: check-floorplan-bank check-floorplan-top
+check-floorplan-bank: $(BANK)/6_place.odb
+	LEVEL=btb_bank DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl | tee $(BANK)/check_floorplan.log
+check-floorplan-top: $(TOP)/6_place.odb
+	LEVEL=btb_top DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl | tee $(TOP)/check_floorplan.log
+
+# the check must reject a placed bank with one input pin moved to the east edge
+check-floorplan-fails: $(BANK)/6_place.odb
+	LEVEL=btb_bank DATABASE=$< DATABASE_OUT=$(BANK)/moved_pin.odb openroad -no_init -exit scripts/move_pin.tcl > $(BANK)/moved_pin.log
+	@if LEVEL=btb_bank DATABASE=$(BANK)/moved_pin.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BANK)/check_moved_pin.log; then echo "check_floorplan passed a moved pin"; exit 1; fi
+	@grep FAIL $(BANK)/check_moved_pin.log
+
+clean-flow:
+	rm -rf $(BANK) $(TOP)
+
+# functional checks and the project's own scripts
+.PHONY: ci bench-signoff early-bank early-top xcheck xcheck-fails
+
+bench-signoff:
+	signoff run signoff/btb_top.toml --only lock,design,bench --out build/signoff/ci_bench
+
+early-bank: $(BANK)/5_global_place.odb
+	signoff run signoff/btb_bank.toml --early $(BANK)/5_global_place.odb
+
+early-top: $(TOP)/1_synth.odb
+	signoff run signoff/btb_top.toml --early $(TOP)/1_synth.v
+
+xcheck:
+	scripts/xcheck.sh build/xcheck
+
+# the four-state check must reject unknown macro data reaching pred_hit
+xcheck-fails:
+	rm -rf build/xcheck_fault && mkdir -p build/xcheck_fault
+	git archive HEAD rtl | tar -x -C build/xcheck_fault
+	patch -d build/xcheck_fault -p1 -s < tests/faults/xcheck_dead_qualifier.patch
+	@if RTL_ROOT=build/xcheck_fault scripts/xcheck.sh build/xcheck_fault/out; then \
+	  echo "xcheck passed a design with unknown hits"; exit 1; fi
+
+ci: bench-signoff xcheck xcheck-fails ci-flow early-bank early-top check-floorplan-bank check-floorplan-fails

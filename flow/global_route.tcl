@@ -1,0 +1,31 @@
+source flow/lib.tcl
+
+# reports go beside the output database
+set build [file dirname $::env(DATABASE_OUT)]
+
+set ::clock_tree_built 1
+load_stage $::env(DATABASE) func
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_report_file $build/8_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 8_global_route_before_repair [slack_lines func]
+
+# repair on global-route parasitics, with each legalised cell routed again
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_global_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+check_antennas -report_file $build/8_global_route_antennas.rpt
+report_stage 8_global_route [concat [slack_lines func] \
+  [list "utilization [format %.2f [expr {100 * [core_utilization]}]] %"]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/8_global_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/8_global_route_hold.rpt
+
+write_guides $build/8_global_route.guide
+write_db $::env(DATABASE_OUT)
