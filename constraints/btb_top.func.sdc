@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 # the sram view is typical only, so its arcs and checks carry the slow-corner allowance
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.40 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.40 -cell_check [get_lib_cells */fakeram_256x128]
 
 # drivers and loads

@@ -151,7 +151,7 @@ wire.
        (see "Port budgets")
    * - 2
      - top register, steering, crossing, bank input register
-     - 1,000 ps on the top's side and 141 ps in the bank
+     - 764 ps on the top's side and 412 ps in the bank
    * - 3
      - bank input register, grant, three-way address mux, macro pins
      - 1,071 ps to the macro pins after the 70 ps macro setup
@@ -160,7 +160,7 @@ wire.
      - about 740 ps of logic, derived above
    * - 5
      - bank response register, crossing, reorder, indirect macro pins
-     - 141 ps in the bank and 1,000 ps on the top's side, which includes the
+     - 412 ps in the bank and 764 ps on the top's side, which includes the
        indirect macros' 70 ps setup
    * - 6
      - indirect macro outputs to the ``pred_*`` registers
@@ -245,13 +245,14 @@ A bank input comes from a register of the top and goes to a register at the
 bank's pin, and a bank output goes the other way, so each port shares one
 period of 1,141 ps between the two levels.
 The bank needs only a pin buffer, a short wire and a register, and keeps
-141 ps for them.
-The top keeps 1,000 ps (85% of the period) for its own register, the steering
+35% of the period (412 ps) for them, which leaves room for hold buffers at
+the pins.
+The top keeps 764 ps (65% of the period) for its own register, the steering
 or reordering, the wire across the die and, at edge 5, the indirect macros'
 setup.
-The bank's sign-off configuration therefore sets an input delay and an output
-delay of 1,000 ps on every signal port in func mode, and 40% of 10 ns in shift
-mode as at the top.
+The bank's SDC and sign-off configuration therefore set an input delay and an
+output delay of 764 ps on every signal port in func mode, and 6.5 ns (65% of
+10 ns) in shift mode.
 The longest crossing, from the west column to the west edge of an east bank or
 from the east edge of a west bank to the east column, is about 170 um plus the
 width of the column itself at the estimated outline.
