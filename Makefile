@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS := 4
+THREADS := 8
 BANK := build/btb_bank
 TOP := build/btb_top
 
@@ -38,7 +38,7 @@ place-top: $(TOP)/6_place.odb
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hashes and
 # is rewritten only when they differ
-stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamp = @mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # openroad stage: level, stage name, script, environment
 define stage
@@ -108,13 +108,28 @@ $(BANK)/6_place.odb: $(BANK)/5_global_place.odb $(BANK)/place.stamp
 	$(call stage,btb_bank,6_report_func,flow/report.tcl,MODE=func)
 	$(call stage,btb_bank,6_report_shift,flow/report.tcl,MODE=shift)
 
-$(BANK)/views.stamp: flow/views.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
+# the bank's abstract and timing views, one corner a session. The top is built on the routed
+# bank's views; BANK_ABSTRACT=placed writes them from the placed bank instead, as CI does.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+BANK_ABSTRACT ?= placed
+endif
+BANK_ABSTRACT ?= routed
+ifeq ($(BANK_ABSTRACT),placed)
+$(BANK)/views.stamp: flow/views.tcl constraints/btb_bank.func.sdc $(BANK)/6_place.odb $(BANK_SHARED) FORCE
 	$(stamp)
-$(BANK)/views/btb_bank.lef: $(BANK)/6_place.odb $(BANK)/views.stamp
+$(BANK)/views/btb_bank.lef: $(BANK)/views.stamp
 	@mkdir -p $(BANK)/views
 	$(call stage,btb_bank,7_views_slow,flow/views.tcl,VIEW_CORNER=slow)
 	$(call stage,btb_bank,7_views_typical,flow/views.tcl,VIEW_CORNER=typical)
 	$(call stage,btb_bank,7_views_fast,flow/views.tcl,VIEW_CORNER=fast)
+else
+$(BANK)/views.stamp: flow/handoff.tcl $(BANK)/views/btb_bank.views.sdc $(BANK)/final.odb $(BANK_SHARED) FORCE
+	$(stamp)
+$(BANK)/views/btb_bank.lef: $(BANK)/views.stamp
+	$(call stage,btb_bank,11_views_slow,flow/handoff.tcl,DATABASE=$(BANK)/final.odb VIEW_CORNER=slow VIEWS=$(@D) SDC=$(BANK)/views/btb_bank.views.sdc)
+	$(call stage,btb_bank,11_views_typical,flow/handoff.tcl,DATABASE=$(BANK)/final.odb VIEW_CORNER=typical VIEWS=$(@D) SDC=$(BANK)/views/btb_bank.views.sdc)
+	$(call stage,btb_bank,11_views_fast,flow/handoff.tcl,DATABASE=$(BANK)/final.odb VIEW_CORNER=fast VIEWS=$(@D) SDC=$(BANK)/views/btb_bank.views.sdc)
+endif
 
 # top stages
 $(TOP)/floorplan.stamp: flow/btb_top/floorplan.tcl $(TOP_SHARED) FORCE
@@ -166,6 +181,8 @@ check-floorplan-fails: $(BANK)/6_place.odb
 	  > $(BANK)/check_moved_pin.log; then echo "check_floorplan passed a moved pin"; exit 1; fi
 	@grep FAIL $(BANK)/check_moved_pin.log
 
+include flow/backend.mk
+
 clean-flow:
 	rm -rf $(BANK) $(TOP)
 
@@ -193,3 +210,22 @@ xcheck-fails:
 	  echo "xcheck passed a design with unknown hits"; exit 1; fi
 
 ci: bench-signoff xcheck xcheck-fails ci-flow early-bank early-top check-floorplan-bank check-floorplan-fails
+
+# scan shift simulation through every chain, of the placed levels unless SCAN_STAGE=final
+SCAN_STAGE ?= 6_place
+.PHONY: scan-sim-bank scan-sim-top scan-sim-fails
+
+scan-sim-bank: $(BANK)/$(SCAN_STAGE).odb
+	LEVEL=btb_bank DATABASE=$< scripts/scan_shift.sh build/scan_sim/btb_bank
+
+scan-sim-top: $(TOP)/$(SCAN_STAGE).odb $(BANK)/$(SCAN_STAGE).odb
+	LEVEL=btb_top DATABASE=$< BANK_DATABASE=$(word 2,$^) scripts/scan_shift.sh build/scan_sim/btb_top
+
+# the simulation must reject a placed bank in which one scan flop has scan_en tied low
+scan-sim-fails: $(BANK)/6_place.odb
+	rm -rf build/scan_sim_fault && mkdir -p build/scan_sim_fault
+	LEVEL=btb_bank DATABASE=$< DATABASE_OUT=build/scan_sim_fault/btb_bank.odb \
+	  openroad -no_init -exit tests/scan/break_scan_enable.tcl > build/scan_sim_fault/break.log
+	@if LEVEL=btb_bank DATABASE=build/scan_sim_fault/btb_bank.odb scripts/scan_shift.sh build/scan_sim_fault/out; then \
+	  echo "scan shift simulation passed a flop without scan enable"; exit 1; fi
+	@grep '^chain .* FAIL' build/scan_sim_fault/out/run.log

@@ -1,61 +1,94 @@
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
-BANK_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+KIT_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef
-BANK_GDS := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
-BANK_VIEWS := $(foreach corner,slow typical fast,$(BANK)/views/btb_bank_$(corner).lib)
+KIT_GDS := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+btb_bank_LEFS := $(KIT_LEFS)
+btb_bank_GDS := $(KIT_GDS)
+btb_top_LEFS := $(KIT_LEFS) $(BANK)/views/btb_bank.lef
+btb_top_GDS := $(KIT_GDS) $(BANK)/final.gds
+btb_bank_SHARED := $(BANK_SHARED)
+btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
+
+# stages from the placed database to GDS, the same scripts at both levels
+define backend
+$(1)_DIR := build/$(1)
+
+$$($(1)_DIR)/cts.stamp: flow/cts.tcl flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/cts.stamp
+	$$(call stage,$(1),7_cts,flow/cts.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+
+$$($(1)_DIR)/global_route.stamp: flow/global_route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_cts.odb $$($(1)_DIR)/global_route.stamp
+	$$(call stage,$(1),8_global_route,flow/global_route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+
+$$($(1)_DIR)/route.stamp: flow/route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/route.stamp
+	$$(call stage,$(1),9_route,flow/route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+
+# fill, final database, DEF, netlist and parasitics
+$$($(1)_DIR)/finish.stamp: flow/finish.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/finish.stamp
+	$$(call stage,$(1),10_finish,flow/finish.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+
+# the technology file names its LEFs relative to the DEF's folder; streamed from elsewhere,
+# the GDS loses its vias with only a warning. fakeram has no layout and stays an empty cell.
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+	  --output $$($(1)_DIR)/klayout.lyt --lef-files $$($(1)_LEFS) --reference-dir $$($(1)_DIR)
+	@start=$$$$(date +%s); \
+	if ! GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$$($(1)_DIR)/final.def -rd in_files="$$($(1)_GDS)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $$($(1)_DIR)/10_gds.log 2>&1; then tail -20 $$($(1)_DIR)/10_gds.log; rm -f $$@; exit 1; fi; \
+	echo "10_gds $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/10_gds.time
+	@cat $$($(1)_DIR)/10_gds.time
+endef
+
+$(eval $(call backend,btb_bank))
+$(eval $(call backend,btb_top))
 
 .PHONY: cts-bank global-route-bank route-bank finish-bank gds-bank handoff-bank
+.PHONY: cts-top global-route-top route-top finish-top gds-top handoff-top
 
 cts-bank: $(BANK)/7_cts.odb
 global-route-bank: $(BANK)/8_global_route.odb
 route-bank: $(BANK)/9_route.odb
 finish-bank: $(BANK)/final.odb
 gds-bank: $(BANK)/final.gds
-handoff-bank: $(BANK)/final.gds $(BANK_VIEWS)
+handoff-bank: $(BANK)/handoff/btb_bank.gds
 
-# clock tree
-$(BANK)/cts.stamp: flow/cts.tcl flow/scan_chains.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
-	$(stamp)
-$(BANK)/7_cts.odb: $(BANK)/6_place.odb $(BANK)/cts.stamp
-	$(call stage,btb_bank,7_cts,flow/cts.tcl,DATABASE=$< DATABASE_OUT=$@)
+cts-top: $(TOP)/7_cts.odb
+global-route-top: $(TOP)/8_global_route.odb
+route-top: $(TOP)/9_route.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+handoff-top: $(TOP)/handoff/btb_top.gds
 
-# routing
-$(BANK)/global_route.stamp: flow/global_route.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
-	$(stamp)
-$(BANK)/8_global_route.odb: $(BANK)/7_cts.odb $(BANK)/global_route.stamp
-	$(call stage,btb_bank,8_global_route,flow/global_route.tcl,DATABASE=$< DATABASE_OUT=$@)
-
-$(BANK)/route.stamp: flow/route.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
-	$(stamp)
-$(BANK)/9_route.odb: $(BANK)/8_global_route.odb $(BANK)/route.stamp
-	$(call stage,btb_bank,9_route,flow/route.tcl,DATABASE=$< DATABASE_OUT=$@)
-
-# fill, final database, DEF, netlist and parasitics
-$(BANK)/finish.stamp: flow/finish.tcl constraints/btb_bank.func.sdc $(BANK_SHARED) FORCE
-	$(stamp)
-$(BANK)/final.odb: $(BANK)/9_route.odb $(BANK)/finish.stamp
-	$(call stage,btb_bank,10_finish,flow/finish.tcl,DATABASE=$< DATABASE_OUT=$@)
-
-# the technology file names its LEFs relative to the DEF's folder; streamed from elsewhere,
-# the GDS loses its vias with only a warning. fakeram has no layout and stays an empty cell.
-$(BANK)/final.gds: $(BANK)/final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BANK)/klayout.lyt --lef-files $(BANK_LEFS) --reference-dir $(BANK)
-	@start=$$(date +%s); \
-	if ! GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=btb_bank \
-	  -rd in_def=$(BANK)/final.def -rd in_files="$(BANK_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(BANK)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(BANK)/10_gds.log 2>&1; then tail -20 $(BANK)/10_gds.log; rm -f $@; exit 1; fi; \
-	echo "10_gds $$(( $$(date +%s) - start )) s" > $(BANK)/10_gds.time
-	@cat $(BANK)/10_gds.time
-
-# hand-off views of the routed bank, one corner a session. write_timing_model counts the
-# clock port's driving cell into every arc, so the views are timed without set_driving_cell.
+# the views are timed from the constraints without set_driving_cell, because write_timing_model
+# counts the clock port's driving cell into every arc
 $(BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK)/handoff.stamp: flow/handoff.tcl $(BANK)/views/btb_bank.views.sdc $(BANK_SHARED) FORCE
-	$(stamp)
-$(BANK)/views/btb_bank_%.lib: $(BANK)/final.odb $(BANK)/handoff.stamp
-	$(call stage,btb_bank,11_views_$*,flow/handoff.tcl,DATABASE=$< VIEW_CORNER=$* VIEWS=$(@D) SDC=$(BANK)/views/btb_bank.views.sdc)
+# hand-off: database, GDS, abstract, timing views, netlist, parasitics and constraints
+$(BANK)/handoff/btb_bank.gds: $(BANK)/final.gds $(BANK)/views/btb_bank.lef
+	@mkdir -p $(@D)
+	cp $(BANK)/final.odb $(@D)/btb_bank.odb
+	cp $(BANK)/final.v $(@D)/btb_bank.v
+	for corner in slow typical fast; do cp $(BANK)/final_$$corner.spef $(@D)/btb_bank_$$corner.spef; \
+	  cp $(BANK)/views/btb_bank_$$corner.lib $(@D)/; done
+	cp $(BANK)/views/btb_bank.lef constraints/btb_bank.func.sdc constraints/btb_bank.shift.sdc $(@D)/
+	cp $< $@
+
+$(TOP)/handoff/btb_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $(TOP)/final.odb $(@D)/btb_top.odb
+	cp $(TOP)/final.v $(@D)/btb_top.v
+	for corner in slow typical fast; do cp $(TOP)/final_$$corner.spef $(@D)/btb_top_$$corner.spef; done
+	cp constraints/btb_top.func.sdc constraints/btb_top.shift.sdc $(@D)/
+	cp $< $@

@@ -9,13 +9,13 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# the tree builder would give the srams a macro tree of their own, clocked far from the
-# registers, so their clock pins leave the net here and join the register tree below
-set sram_pins {}
+# the tree builder would give the macros a tree of their own, clocked far from the registers,
+# so their clock pins leave the net here and join the register tree below
+set macro_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm }
+  if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
 }
-foreach iterm $sram_pins { $iterm disconnect }
+foreach iterm $macro_pins { $iterm disconnect }
 
 # tree; the dummy loads are left out because the builder finds no master for a cell of the
 # second corner's libraries (CTS-0118)
@@ -36,16 +36,17 @@ foreach inst [$block getInsts] {
   if {$upper eq $clock_net} { dict set leaves [[net_driver $net] getInst] $net }
 }
 
-# each sram clock pin gets a buffer of its own at the pin, hung on the register tree above the
-# nearest register leaf. the tap moves up the tree until the sram is clocked at least
-# sram_advance ps ahead of the registers' mean: the read data feeds the way compare, the
-# bank's longest stage, while the address and enable paths into the srams have over 600 ps
-# to spare.
+# each macro clock pin gets a buffer of its own at the pin, hung on the register tree above
+# the nearest register leaf. The tap moves up the tree until the pin is clocked at least its
+# advance ahead of the registers' mean. An sram is clocked sram_advance ps early: its read
+# data feeds the way compare, the bank's longest stage, while the address and enable paths
+# into the srams have over 600 ps to spare. A bank is clocked early by the insertion delay
+# of its own tree, taken from its slow view, so that its registers line up with the top's.
 set sram_advance 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival clk slow] - $sram_advance}]
-foreach iterm $sram_pins {
+set mean_arrival [mean_clock_arrival clk slow]
+foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   foreach driver [dict keys $leaves] {
@@ -56,6 +57,11 @@ foreach iterm $sram_pins {
       set leaf $driver
     }
   }
+  set advance $sram_advance
+  if {[[[$iterm getInst] getMaster] getName] eq "btb_bank"} {
+    set advance [string trim [read_file build/btb_bank/views/btb_bank_slow.insertion]]
+  }
+  set target [expr {$mean_arrival - $advance}]
   set tap [[$leaf findITerm A] getNet]
   set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set suffix [string map {. _} [[$iterm getInst] getName]]
@@ -91,7 +97,7 @@ report_stage 7_cts_before_repair [slack_lines func]
 repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,12 +15,17 @@ report_stage 8_global_route_before_repair [slack_lines func]
 # repair on global-route parasitics, with each legalised cell routed again
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# hold fell by 5 ps from global route to the extracted routed bank, so that much more margin
+# is repaired here
+repair_hold [expr {$hold_margin + 6}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_global_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# antennas, repaired with diodes on the global routes
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
 check_antennas -report_file $build/8_global_route_antennas.rpt
 report_stage 8_global_route [concat [slack_lines func] \
   [list "utilization [format %.2f [expr {100 * [core_utilization]}]] %"]]

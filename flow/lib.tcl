@@ -53,6 +53,21 @@ proc load_stage {database mode} {
   read_sdc constraints/$level.$mode.sdc
 }
 
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# the chains' flop-to-flop paths are timed only with scan_en high, so it is freed while hold is
+# repaired and the shift paths are mended with the functional ones
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc area_of {instances} {
   set area 0.0
   foreach inst $instances {

@@ -22,6 +22,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency > $build/views/${level}_${corner}_latency.rpt
 
+# mean insertion delay to the registers, which the top's tree allows for
+set file [open $build/views/${level}_$corner.insertion w]
+puts $file [format %.1f [mean_clock_arrival clk $corner]]
+close $file
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
