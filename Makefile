@@ -190,7 +190,7 @@ clean-flow:
 .PHONY: ci bench-signoff early-bank early-top xcheck xcheck-fails
 
 bench-signoff:
-	signoff run signoff/btb_top.toml --only lock,design,bench --out build/signoff/ci_bench
+	signoff run signoff/btb_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
 
 early-bank: $(BANK)/5_global_place.odb
 	signoff run signoff/btb_bank.toml --early $(BANK)/5_global_place.odb

@@ -487,6 +487,12 @@ module btb_tb;
   // branches known to the testbench
   branch_t pool [$];
   int      current_pair = 0;
+  int      fresh_set = 127;
+
+  function automatic int take_set();
+    fresh_set = (fresh_set + 1) % 256;
+    return fresh_set;
+  endfunction
 
   function automatic branch_t make_branch(int bank, int set, int offset, int branch_type);
     branch_t branch;
@@ -709,6 +715,13 @@ module btb_tb;
     upd_type = branch.branch_type;
     if (!upd_ready)
       fail("setup: upd_ready low for a timed update");
+  endtask
+
+  // presents an update only when it is accepted in this cycle
+  task automatic present_update(branch_t branch, output bit presented);
+    presented = upd_ready && !update_presenting && update_queue.size() == 0;
+    if (presented)
+      update_now(branch);
   endtask
 
   task automatic switch_now(int pair);
@@ -1049,6 +1062,144 @@ module btb_tb;
     end
   endtask
 
+  // pseudo-lru and ways of every set, for the replacement sweep
+  logic [6:0] sweep_bits [4][256];
+  int         sweep_owner [4][256][8];
+  int         sweep_evicted [4][256];
+  branch_t    sweep_branch [4][256][WAYS + 4];
+
+  function automatic void sweep_allocate(int bank, int set, int index);
+    int way;
+    way = -1;
+    for (int candidate = WAYS - 1; candidate >= 0; candidate--)
+      if (sweep_owner[bank][set][candidate] < 0)
+        way = candidate;
+    if (way < 0)
+      way = lru_victim(sweep_bits[bank][set]);
+    sweep_evicted[bank][set] = sweep_owner[bank][set][way];
+    sweep_owner[bank][set][way] = index;
+    sweep_bits[bank][set] = lru_touch(sweep_bits[bank][set], way);
+  endfunction
+
+  function automatic int sweep_way(int bank, int set, int index);
+    for (int way = 0; way < WAYS; way++)
+      if (sweep_owner[bank][set][way] == index)
+        return way;
+    return -1;
+  endfunction
+
+  // a hit way whose touch moves the victim, else any
+  function automatic int moving_way(logic [6:0] bits);
+    int start;
+    start = $urandom_range(WAYS - 1);
+    for (int step = 0; step < WAYS; step++)
+      if (lru_victim(lru_touch(bits, (start + step) % WAYS)) != lru_victim(bits))
+        return (start + step) % WAYS;
+    return start;
+  endfunction
+
+  // hits in every set of the group, or only in the sets of one bit parity, so that a touch that
+  // reaches a set one address bit away changes a victim; one set in sixteen is skipped at random,
+  // so that the number of touches in a row of sixteen sets is not always even
+  task automatic sweep_hits(int first, int count, int parity);
+    int way;
+    int bank;
+    int skipped [2];
+    logic [47:0] addr;
+    skipped[0] = $urandom_range(15);
+    skipped[1] = $urandom_range(15);
+    for (int set = first; set < first + count; set++) begin
+      if (parity >= 0 && int'($countones(set) % 2) != parity)
+        continue;
+      if (set % 16 == skipped[(set / 16) % 2])
+        continue;
+      for (int half = 0; half < 2; half++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          bank = 2 * half + slot;
+          if (parity >= 0) begin
+            way = moving_way(sweep_bits[bank][set]);
+          end else begin
+            way = $urandom_range(WAYS - 1);
+            while (sweep_owner[bank][set][way] < 0)
+              way = $urandom_range(WAYS - 1);
+          end
+          addr = sweep_branch[bank][set][sweep_owner[bank][set][way]].pc;
+          addr = fetch_addr(addr, $urandom_range(int'(addr[4:1])));
+          look(slot, addr, expect_hit(sweep_branch[bank][set][sweep_owner[bank][set][way]], addr, 0));
+          sweep_bits[bank][set] = lru_touch(sweep_bits[bank][set], way);
+        end
+        next_cycle();
+      end
+    end
+    run_cycles(8);
+  endtask
+
+  // last victims miss
+  task automatic sweep_victims(int first, int count);
+    branch_t branch;
+    for (int set = first; set < first + count; set++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          branch = sweep_branch[2 * half + slot][set][sweep_evicted[2 * half + slot][set]];
+          look(slot, fetch_addr(branch.pc, 0), expect_kind(EXPECT_MISS));
+        end
+        next_cycle();
+      end
+    end
+  endtask
+
+  // replacement in every set of every bank
+  task automatic replacement_sweep();
+    int group;
+    branch_t branch;
+    logic [47:0] addr;
+    group = 32;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 256; set++) begin
+        sweep_bits[bank][set] = '0;
+        for (int way = 0; way < 8; way++)
+          sweep_owner[bank][set][way] = -1;
+      end
+    end
+    for (int first = 0; first < 256; first += group) begin
+      for (int step = 0; step < WAYS + 4; step++) begin
+        if (step >= WAYS)
+          sweep_hits(first, group, (step - WAYS) % 2);
+        for (int set = first; set < first + group; set++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            branch = make_branch(bank, set, $urandom_range(15), $urandom_range(2));
+            sweep_branch[bank][set][step] = branch;
+            update_queue.push_back(branch);
+            sweep_allocate(bank, set, step);
+          end
+        end
+        wait_quiet();
+        if (step < WAYS)
+          sweep_hits(first, group, -1);
+        else
+          sweep_victims(first, group);
+      end
+
+      // kept and evicted branches
+      for (int set = first; set < first + group; set++) begin
+        for (int index = 0; index < WAYS + 4; index++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int slot = 0; slot < 2; slot++) begin
+              branch = sweep_branch[2 * half + slot][set][index];
+              addr = fetch_addr(branch.pc, $urandom_range(int'(branch.pc[4:1])));
+              if (sweep_way(2 * half + slot, set, index) >= 0)
+                look(slot, addr, expect_hit(branch, addr, 0));
+              else
+                look(slot, addr, expect_kind(EXPECT_MISS));
+            end
+            next_cycle();
+          end
+        end
+      end
+    end
+    run_cycles(8);
+  endtask
+
   // runs
   task automatic run_workload();
     int window;
@@ -1186,6 +1337,211 @@ module btb_tb;
     same_bank_percent = 60;
     run_cycles(600);
     traffic = TRAFFIC_NONE;
+  endtask
+
+  function automatic logic [19:0] partial_tag(logic [47:0] addr);
+    return addr[34:15] ^ {7'b0, addr[47:35]};
+  endfunction
+
+  // partial tag aliases in the buffer
+  task automatic partial_tag_trials();
+    branch_t first;
+    branch_t second;
+    logic [47:0] addr;
+    int shift;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int trial = 0; trial < 5; trial++) begin
+        first = make_branch(bank, take_set(), $urandom_range(15), $urandom_range(2));
+        second = first;
+        shift = trial == 0 ? $urandom_range(19) : $urandom_range(12);
+        case (trial)
+          0: second.pc[15 + shift] = ~first.pc[15 + shift];
+          1: second.pc[35 + shift] = ~first.pc[35 + shift];
+          2: begin
+            second.pc[35 + shift] = ~first.pc[35 + shift];
+            second.pc[15 + shift] = ~first.pc[15 + shift];
+          end
+          default: second.pc[47:15] = 33'({$urandom, 1'($urandom)});
+        endcase
+        second.target = make_target(second.pc);
+        second.branch_type = 2'($urandom_range(2));
+        wait_quiet();
+        if (trial == 4) begin
+          traffic = TRAFFIC_SATURATE;
+          traffic_bank = bank;
+          traffic_percent = 0;
+          run_cycles(4);
+        end
+        update_now(first);
+        next_cycle();
+        update_now(second);
+        next_cycle();
+        if (trial == 4) begin
+          run_cycles(20);
+          traffic = TRAFFIC_NONE;
+        end
+        wait_quiet();
+
+        // equal partial tags are one branch, so the second update merges
+        addr = fetch_addr(first.pc, $urandom_range(int'(first.pc[4:1])));
+        if (partial_tag(first.pc) == partial_tag(second.pc))
+          look(0, addr, expect_hit(second, addr, 0));
+        else
+          look(0, addr, expect_hit(first, addr, 0));
+        next_cycle();
+        addr = fetch_addr(second.pc, $urandom_range(int'(second.pc[4:1])));
+        look(0, addr, expect_hit(second, addr, 0));
+        next_cycle();
+      end
+    end
+  endtask
+
+  // merge compare at every buffer position
+  task automatic buffer_position_trials();
+    branch_t held;
+    branch_t other;
+    logic [47:0] addr;
+    int bit_number;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int position = 1; position < 8; position++) begin
+        for (int field = 0; field < 3; field++) begin
+          wait_quiet();
+          traffic = TRAFFIC_SATURATE;
+          traffic_bank = bank;
+          traffic_percent = 0;
+          run_cycles(4);
+
+          // the engine takes the first and the lookups hold it off; the fillers share one set, so
+          // the compared branches always find vacant ways
+          for (int index = 0; index < position; index++)
+            train(make_branch(bank, 127, $urandom_range(15), $urandom_range(2)));
+          held = make_branch(bank, take_set(), $urandom_range(14), $urandom_range(2));
+          train(held);
+          other = held;
+          case (field)
+            0: begin
+              bit_number = 15 + $urandom_range(19);
+              other.pc[bit_number] = ~held.pc[bit_number];
+            end
+            1: other.pc[4:1] = held.pc[4:1] + 4'd1;
+            default: other.pc[14:7] = 8'(take_set());
+          endcase
+          other.target = make_target(other.pc);
+          other.branch_type = 2'($urandom_range(2));
+          train(other);
+
+          // with eight updates held, the last one waits for the first write
+          run_cycles(12);
+          traffic = TRAFFIC_NONE;
+          wait_quiet();
+          addr = fetch_addr(held.pc, 0);
+          look(0, addr, expect_hit(held, addr, 0));
+          next_cycle();
+          addr = fetch_addr(other.pc, int'(other.pc[4:1]));
+          look(0, addr, expect_hit(other, addr, 0));
+          next_cycle();
+        end
+      end
+    end
+  endtask
+
+  // victims chosen in full sets while a lookup touch of the same set or another is in flight
+  task automatic victim_touch_trials();
+    branch_t known [$];
+    branch_t branch;
+    int sets [4];
+    int phase;
+    int pick;
+    for (int bank = 0; bank < 4; bank++) begin
+      known.delete();
+      for (int index = 0; index < 4; index++) begin
+        sets[index] = take_set();
+        for (int way = 0; way < WAYS; way++) begin
+          known.push_back(make_branch(bank, sets[index], $urandom_range(15), $urandom_range(2)));
+          train(known[known.size() - 1]);
+        end
+      end
+      wait_quiet();
+
+      // lookups in every other cycle, so that the engine reads right after one of them
+      for (int trial = 0; trial < 24; trial++) begin
+        branch = make_branch(bank, sets[$urandom_range(3)], $urandom_range(15), $urandom_range(2));
+        phase = $urandom_range(1);
+        update_now(branch);
+        for (int relative = 0; relative < 14; relative++) begin
+          if (relative % 2 == phase) begin
+            pick = $urandom_range(known.size() - 1);
+            while (chance(50) && known[pick].pc[14:7] != branch.pc[14:7])
+              pick = $urandom_range(known.size() - 1);
+            look(0, fetch_addr(known[pick].pc, 0), no_expect());
+          end
+          next_cycle();
+        end
+        known.push_back(branch);
+        wait_quiet();
+      end
+
+      // kept and evicted branches
+      foreach (known[index]) begin
+        look(0, fetch_addr(known[index].pc, 0), no_expect());
+        next_cycle();
+      end
+    end
+  endtask
+
+  // eight updates of one full set held in the buffer, so that their order decides the victims
+  task automatic buffered_order_trials();
+    branch_t resident [$];
+    branch_t arrivals [$];
+    branch_t branch;
+    int set;
+    int chosen;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        set = take_set();
+        resident.delete();
+        arrivals.delete();
+        for (int way = 0; way < WAYS; way++) begin
+          resident.push_back(make_branch(bank, set, $urandom_range(15), $urandom_range(2)));
+          train(resident[way]);
+        end
+        wait_quiet();
+        for (int index = 0; index < 3; index++) begin
+          chosen = $urandom_range(WAYS - 1);
+          look(0, fetch_addr(resident[chosen].pc, 0), no_expect());
+          next_cycle();
+        end
+
+        // six new branches and two residents with new targets, in random order
+        for (int index = 0; index < 6; index++)
+          arrivals.push_back(make_branch(bank, set, $urandom_range(15), $urandom_range(2)));
+        for (int index = 0; index < 2; index++) begin
+          branch = resident[$urandom_range(WAYS - 1)];
+          branch.target = make_target(branch.pc);
+          arrivals.insert($urandom_range(arrivals.size()), branch);
+        end
+        traffic = TRAFFIC_SATURATE;
+        traffic_bank = bank;
+        traffic_percent = 30;
+        run_cycles(4);
+        foreach (arrivals[index]) begin
+          update_now(arrivals[index]);
+          next_cycle();
+        end
+        run_cycles(12);
+        traffic = TRAFFIC_NONE;
+        wait_quiet();
+
+        foreach (resident[index]) begin
+          look(0, fetch_addr(resident[index].pc, 0), no_expect());
+          next_cycle();
+        end
+        foreach (arrivals[index]) begin
+          look(0, fetch_addr(arrivals[index].pc, 0), no_expect());
+          next_cycle();
+        end
+      end
+    end
   endtask
 
   task automatic run_update_hazards();
@@ -1356,6 +1712,11 @@ module btb_tb;
       check_lru_set();
     end
 
+    partial_tag_trials();
+    buffer_position_trials();
+    buffered_order_trials();
+    victim_touch_trials();
+
     // random updates against lookups
     traffic = TRAFFIC_RANDOM;
     traffic_percent = 60;
@@ -1375,36 +1736,138 @@ module btb_tb;
       next_cycle();
     end
     traffic = TRAFFIC_NONE;
+
+    // vacant ways for the sweep
+    wait_quiet();
+    cfg_write_now(ADDR_DEAD, 32'(1) << int'(model.current_tag));
+    wait_passes_done();
+    replacement_sweep();
   endtask
 
   task automatic kill_tag(int tag);
     cfg_write_now(ADDR_DEAD, 32'(1) << tag);
   endtask
 
+  // a pass over ways that hold dying and living tags one context bit apart, each tag in every way
+  task automatic mixed_tag_pass();
+    int tags [12] = '{10, 11, 8, 14, 2, 26, 21, 20, 23, 17, 29, 5};
+    logic [31:0] dying;
+    int sets [12];
+    branch_t placed [4][12][WAYS];
+    logic [47:0] addr;
+    dying = (32'(1) << 10) | (32'(1) << 21);
+    for (int index = 0; index < 12; index++)
+      sets[index] = take_set();
+
+    // way by way, so that each set fills its ways in order
+    for (int way = 0; way < WAYS; way++) begin
+      for (int choice = 0; choice < 12; choice++) begin
+        switch_to(tag_pair(tags[choice]));
+        for (int index = 0; index < 12; index++) begin
+          if (6 * (index / 6) + (index % 6 + way) % 6 != choice)
+            continue;
+          for (int bank = 0; bank < 4; bank++) begin
+            placed[bank][index][way] = make_branch(bank, sets[index], $urandom_range(15),
+                                                   $urandom_range(2));
+            train(placed[bank][index][way]);
+          end
+        end
+      end
+    end
+    wait_quiet();
+    cfg_write_now(ADDR_DEAD, dying);
+    wait_passes_done();
+
+    // each tag sees its own entries
+    for (int choice = 0; choice < 12; choice++) begin
+      switch_to(tag_pair(tags[choice]));
+      next_cycle();
+      for (int index = 0; index < 12; index++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (6 * (index / 6) + (index % 6 + way) % 6 != choice)
+            continue;
+          for (int bank = 0; bank < 4; bank++) begin
+            addr = fetch_addr(placed[bank][index][way].pc, 0);
+            if (dying[tags[choice]])
+              look(bank % 2, addr, expect_kind(EXPECT_MISS));
+            else
+              look(bank % 2, addr, expect_hit(placed[bank][index][way], addr, 0));
+            if (bank % 2 == 1)
+              next_cycle();
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic run_sweep();
     branch_t branch;
     branch_t old_branches [$];
+    branch_t fresh [$];
     logic [47:0] addr;
     logic [31:0] value;
     int target_set;
     int bank;
+    int tag;
     start_run(1'b1);
 
-    // recycled tag never hits
-    for (int index = 0; index < 16; index++)
-      train(make_branch(index % 4, $urandom_range(255), $urandom_range(15), $urandom_range(2)));
-    wait_quiet();
-    old_branches = pool;
-    switch_to(32);
-    next_cycle();
-    for (int index = 0; index < 4 || model.pass_active || model.dead_mask != '0; index++) begin
-      branch = old_branches[$urandom_range(old_branches.size() - 1)];
-      look(0, fetch_addr(branch.pc, 0), expect_kind(EXPECT_MISS));
+    // recycled tags never hit, in any way of any bank or the indirect table
+    for (int round = 0; round < 3; round++) begin
+      switch_to(round);
+      old_branches.delete();
+      fresh.delete();
+      for (bank = 0; bank < 4; bank++) begin
+        for (int group = 0; group < 2; group++) begin
+          target_set = take_set();
+          for (int way = 0; way < WAYS; way++)
+            old_branches.push_back(make_branch(bank, target_set, $urandom_range(15),
+                                               $urandom_range(2)));
+          fresh.push_back(make_branch(bank, target_set, $urandom_range(15), $urandom_range(2)));
+        end
+        old_branches.push_back(make_branch(bank, $urandom_range(255), $urandom_range(15),
+                                           $urandom_range(2)));
+      end
+      target_set = $urandom_range(255);
+      for (int way = 0; way < 4; way++) begin
+        old_branches.push_back(make_indirect_branch(way, target_set, $urandom_range(15)));
+        fresh.push_back(make_indirect_branch(way, target_set, $urandom_range(15)));
+      end
+      foreach (old_branches[index])
+        train(old_branches[index]);
+      wait_quiet();
+      foreach (old_branches[index]) begin
+        look(0, fetch_addr(old_branches[index].pc, 0), no_expect());
+        next_cycle();
+      end
+
+      // a new pair takes the tag of this one
+      tag = int'(model.current_tag);
+      switch_to(40 + round);
       next_cycle();
-    end
-    foreach (old_branches[index]) begin
-      look(0, fetch_addr(old_branches[index].pc, 0), expect_kind(EXPECT_MISS));
-      next_cycle();
+      if (int'(model.current_tag) != tag)
+        fail($sformatf("setup: pair %0d took tag %0d, not %0d", 40 + round, model.current_tag, tag));
+      for (int index = 0; index < 4 || model.pass_active || model.dead_mask != '0; index++) begin
+        branch = old_branches[$urandom_range(old_branches.size() - 1)];
+        look(0, fetch_addr(branch.pc, 0), expect_kind(EXPECT_MISS));
+        next_cycle();
+      end
+      foreach (old_branches[index]) begin
+        look(0, fetch_addr(old_branches[index].pc, 0), expect_kind(EXPECT_MISS));
+        next_cycle();
+      end
+
+      // the reused tag fills the swept sets again
+      foreach (fresh[index])
+        train(fresh[index]);
+      wait_quiet();
+      foreach (fresh[index]) begin
+        look(0, fetch_addr(fresh[index].pc, 0), no_expect());
+        next_cycle();
+      end
+      foreach (old_branches[index]) begin
+        look(0, fetch_addr(old_branches[index].pc, 0), expect_kind(EXPECT_MISS));
+        next_cycle();
+      end
     end
     switch_to(0);
     wait_passes_done();
@@ -1412,6 +1875,8 @@ module btb_tb;
       look(index % 2, fetch_addr(old_branches[index].pc, 0), expect_kind(EXPECT_MISS));
       next_cycle();
     end
+
+    mixed_tag_pass();
 
     // update read before a pass
     for (int index = 0; index < 8; index++)
@@ -1496,6 +1961,114 @@ module btb_tb;
     traffic_percent = 50;
     run_cycles(100);
     traffic = TRAFFIC_NONE;
+  endtask
+
+  // the pair that the context table holds at a tag
+  function automatic int tag_pair(int tag);
+    for (int pair = 0; pair < 256; pair++)
+      if (model.context_valid[tag] && model.context_vmid[tag] == pair_vmid(pair) &&
+          model.context_asid[tag] == pair_asid(pair))
+        return pair;
+    return -1;
+  endfunction
+
+  // a saturated bank buffers updates of twelve tags, and half of the tags die while they wait
+  task automatic buffer_deaths(int bank, int round);
+    int even [$];
+    int odd [$];
+    int order [$];
+    int couple;
+    int live;
+    logic [31:0] killed;
+    branch_t held [$];
+    int held_tag [$];
+    branch_t later [$];
+    branch_t branch;
+    bit presented;
+    logic [47:0] addr;
+
+    // six couples of adjacent tags, bit 1 alternating along the order
+    for (int value = 0; value < 16; value += 2) begin
+      even.push_back(value);
+      odd.push_back(value + 1);
+    end
+    even.shuffle();
+    odd.shuffle();
+    killed = '0;
+    for (int index = 0; index < 6; index++) begin
+      couple = (index + round) % 2 == 0 ? even.pop_front() : odd.pop_front();
+      if (round == 1 || (round == 2 && chance(50))) begin
+        order.push_back(2 * couple);
+        order.push_back(2 * couple + 1);
+      end else begin
+        order.push_back(2 * couple + 1);
+        order.push_back(2 * couple);
+      end
+      if (round < 2 || chance(70)) begin
+        killed[2 * couple + int'(chance(50))] = 1'b1;
+      end else if (chance(50)) begin
+        killed[2 * couple] = 1'b1;
+        killed[2 * couple + 1] = 1'b1;
+      end
+    end
+    live = 2 * even.pop_front() + int'(chance(50));
+
+    // eight back to back, a pause in which the engine writes a few, then more into the freed entries
+    wait_quiet();
+    traffic = TRAFFIC_SATURATE;
+    traffic_bank = bank;
+    traffic_percent = 30;
+    run_cycles(4);
+    for (int step = 0; step <= order.size(); step++) begin
+      if (step == 9) begin
+        traffic = TRAFFIC_NONE;
+        run_cycles(12 + $urandom_range(10));
+        traffic = TRAFFIC_SATURATE;
+      end
+      if (step > 0) begin
+        branch = make_branch(bank, take_set(), $urandom_range(15), $urandom_range(2));
+        present_update(branch, presented);
+        if (presented) begin
+          held.push_back(branch);
+          held_tag.push_back(order[step - 1]);
+        end
+      end
+      switch_now(tag_pair(step < order.size() ? order[step] : live));
+      next_cycle();
+    end
+    run_cycles(4);
+    cfg_write_now(ADDR_DEAD, killed);
+
+    // updates of a live tag take the entries that were freed
+    for (int index = 0; index < 8; index++) begin
+      later.push_back(make_branch(bank, take_set(), $urandom_range(15), $urandom_range(2)));
+      train(later[index]);
+    end
+    run_cycles(40);
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+    wait_passes_done();
+
+    // dropped or swept updates miss, the others hit
+    foreach (held[index]) begin
+      if (int'(model.current_tag) != held_tag[index]) begin
+        switch_to(tag_pair(held_tag[index]));
+        next_cycle();
+      end
+      addr = fetch_addr(held[index].pc, $urandom_range(int'(held[index].pc[4:1])));
+      if (killed[held_tag[index]])
+        look(0, addr, expect_kind(EXPECT_MISS));
+      else
+        look(0, addr, expect_hit(held[index], addr, 0));
+      next_cycle();
+    end
+    switch_to(tag_pair(live));
+    next_cycle();
+    foreach (later[index]) begin
+      addr = fetch_addr(later[index].pc, 0);
+      look(0, addr, expect_hit(later[index], addr, 0));
+      next_cycle();
+    end
   endtask
 
   task automatic run_saturate();
@@ -1620,11 +2193,17 @@ module btb_tb;
     wait_passes_done();
     wait_quiet();
     cfg_expect(ADDR_UPDATES, 32'(updates_accepted));
+
+    for (int round = 0; round < 3; round++)
+      for (int bank = 0; bank < 4; bank++)
+        buffer_deaths(bank, round);
   endtask
 
   task automatic run_context();
     branch_t mine [$];
     branch_t theirs [$];
+    branch_t shared [$];
+    branch_t extra [$];
     branch_t branch;
     logic [47:0] addr;
     logic [31:0] switches;
@@ -1747,6 +2326,61 @@ module btb_tb;
       train(make_branch(index % 4, $urandom_range(255), $urandom_range(15), $urandom_range(2)));
     run_cycles(200);
     traffic = TRAFFIC_NONE;
+
+    // a table of new pairs that share sets, four tags to a set in every bank
+    wait_quiet();
+    for (int index = 0; index < 32; index++) begin
+      switch_now(200 + index);
+      next_cycle();
+    end
+    wait_passes_done();
+    cfg_read_now(ADDR_CTX_MISSES, misses);
+    for (int pair = 0; pair < 32; pair++) begin
+      switch_to(200 + pair);
+      for (int bank = 0; bank < 4; bank++) begin
+        branch = make_branch(bank, 160 + pair / 4, $urandom_range(15), $urandom_range(2));
+        shared.push_back(branch);
+        train(branch);
+      end
+    end
+    wait_quiet();
+
+    // every pair rewrites its sets, and one pair of each set adds a fifth way
+    for (int pair = 0; pair < 32; pair++) begin
+      switch_to(200 + pair);
+      for (int bank = 0; bank < 4; bank++) begin
+        shared[4 * pair + bank].target = make_target(shared[4 * pair + bank].pc);
+        shared[4 * pair + bank].branch_type = 2'($urandom_range(2));
+        train(shared[4 * pair + bank]);
+        if (pair % 4 == bank) begin
+          branch = make_branch(bank, 160 + pair / 4, $urandom_range(15), $urandom_range(2));
+          extra.push_back(branch);
+          train(branch);
+        end
+      end
+    end
+    wait_quiet();
+
+    // every pair again, without a recycled tag
+    for (int pair = 0; pair < 32; pair++) begin
+      switch_to(200 + pair);
+      next_cycle();
+      for (int bank = 0; bank < 4; bank++) begin
+        branch = shared[4 * pair + bank];
+        addr = fetch_addr(branch.pc, $urandom_range(int'(branch.pc[4:1])));
+        look(0, addr, expect_hit(branch, addr, 0));
+        next_cycle();
+      end
+    end
+    foreach (extra[index]) begin
+      switch_to(extra[index].pair);
+      next_cycle();
+      addr = fetch_addr(extra[index].pc, 0);
+      look(0, addr, expect_hit(extra[index], addr, 0));
+      next_cycle();
+    end
+    cfg_expect(ADDR_CTX_MISSES, misses);
+    cfg_expect(ADDR_DEAD, 32'h0);
   endtask
 
   task automatic run_core_reset();
@@ -2462,7 +3096,7 @@ module btb_tb;
     end
     if (test_name == "update_hazards") begin
       selected = 3;
-      watchdog_cycles = 12000;
+      watchdog_cycles = 40000;
     end
     if (test_name == "sweep") begin
       selected = 4;
@@ -2470,11 +3104,11 @@ module btb_tb;
     end
     if (test_name == "saturate") begin
       selected = 5;
-      watchdog_cycles = 16000;
+      watchdog_cycles = 30000;
     end
     if (test_name == "context") begin
       selected = 6;
-      watchdog_cycles = 12000;
+      watchdog_cycles = 16000;
     end
     if (test_name == "core_reset") begin
       selected = 7;
