@@ -10,43 +10,123 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
 # the tree builder would give the macros a tree of their own, clocked far from the registers,
-# so their clock pins leave the net here and join the register tree below
-set macro_pins {}
+# so their clock pins leave the net here and are hung on the tree below
+set sram_pins {}
+set bank_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "btb_bank"} {
+    lappend bank_pins $iterm
+  } else {
+    lappend sram_pins $iterm
+  }
 }
-foreach iterm $macro_pins { $iterm disconnect }
+foreach iterm [concat $sram_pins $bank_pins] { $iterm disconnect }
+
+# trunk from the clock pin to the middle of the bank block, where the banks' pins and the
+# register tree's root meet. Without it the root sits at the sinks' centre on one long
+# unbuffered wire from the pin. The trunk uses a cell that the tree builder does not, since it
+# leaves alone a net that one of its own buffers drives (CTS-0105).
+set root_net $clock_net
+if {$clock_trunk_buffers > 0} {
+  set banks [lmap iterm $bank_pins {$iterm getInst}]
+  set west [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] xMax}]]
+  set south [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+  set north [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+  set center_x [expr {($west + $east) / 2.0}]
+  set center_y [expr {($south + $north) / 2.0}]
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  for {set stage 1} {$stage <= $clock_trunk_buffers} {incr stage} {
+    estimate_parasitics -placement
+    set x [expr {($pin_x + ($center_x - $pin_x) * $stage / $clock_trunk_buffers) / 1000.0}]
+    set y [expr {($pin_y + ($center_y - $pin_y) * $stage / $clock_trunk_buffers) / 1000.0}]
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$root_net getName] -location [list $x $y] \
+      -buffer_name clktrunk_$stage -net_name clknet_trunk_$stage]
+    set root_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  }
+}
 
 # tree; the dummy loads are left out because the builder finds no master for a cell of the
-# second corner's libraries (CTS-0118)
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# second corner's libraries (CTS-0118). Leaf clusters are kept small, since a leaf buffer
+# legalised 30 um from 16 sinks gave 86 ps of clock slew at the typical corner.
+# with its roots named, the builder gives a tree only to the nets listed, so the gated nets
+# behind the clock gates and the register port's clock are named too
+set tree_nets [list [$root_net getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach port {cfg_clk} {
+  if {[$block findBTerm $port] ne "NULL"} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
+set register_roots [lmap iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] } else continue
+}]
 
-# leaves of the register tree: buffers that reach the clock port through buffers alone
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# each bank's clock pin gets a buffer at the pin on the trunk's end
+foreach iterm $bank_pins {
+  lassign [$iterm getAvgXY] found x y
+  set name [[$iterm getInst] getName]
+  $iterm connect $root_net
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root_net getName] -load_pins [list $name/clk] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_$name -net_name clknet_$name
+}
+
+# the register tree is held back, a buffer at a time, until the top's registers are clocked
+# no earlier than the banks' registers behind their own trees (insertion from the slow view)
+if {[llength $bank_pins]} {
+  set insertion [string trim [read_file build/btb_bank/views/btb_bank_slow.insertion]]
+  for {set delay 0} {$delay < 16} {incr delay} {
+    estimate_parasitics -placement
+    set bank_arrivals [lmap iterm $bank_pins {get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise}]
+    set bank_registers [expr {[tcl::mathop::+ {*}$bank_arrivals] / [llength $bank_arrivals] + $insertion}]
+    set registers [mean_clock_arrival clk slow]
+    puts [format "register tree delay %d: top registers %.1f ps, bank registers %.1f ps at the slow corner" \
+      $delay $registers $bank_registers]
+    if {$registers >= $bank_registers - 10} break
+    estimate_parasitics -placement
+    set first [lindex $register_roots 0]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $first]]] \
+      -load_pins $register_roots -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] \
+      -buffer_name clkdelay_$delay -net_name clknet_delay_$delay
+  }
+}
+
+# leaves of the register tree: buffers that reach the tree's root through buffers alone
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} continue
   set net [[$inst findITerm CLK] getNet]
   set upper $net
-  while {$upper ne $clock_net} {
+  while {$upper ne $root_net} {
     set source [net_driver $upper]
     if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
     set upper [[[$source getInst] findITerm A] getNet]
   }
-  if {$upper eq $clock_net} { dict set leaves [[net_driver $net] getInst] $net }
+  if {$upper eq $root_net} { dict set leaves [[net_driver $net] getInst] $net }
 }
 
-# each macro clock pin gets a buffer of its own at the pin, hung on the register tree above
-# the nearest register leaf. The tap moves up the tree until the pin is clocked at least its
-# advance ahead of the registers' mean. An sram is clocked sram_advance ps early: its read
-# data feeds the way compare, the bank's longest stage, while the address and enable paths
-# into the srams have over 600 ps to spare. A bank is clocked early by the insertion delay
-# of its own tree, taken from its slow view, so that its registers line up with the top's.
+# each sram clock pin gets a buffer of its own at the pin, hung on the register tree above the
+# nearest register leaf. The tap moves up the tree until the sram is clocked at least
+# sram_advance ps ahead of the registers' mean: the read data feeds the way compare, the
+# bank's longest stage, while the address and enable paths into the srams have over 600 ps
+# to spare.
 set sram_advance 60
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set mean_arrival [mean_clock_arrival clk slow]
-foreach iterm $macro_pins {
+set target [expr {[mean_clock_arrival clk slow] - $sram_advance}]
+foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   foreach driver [dict keys $leaves] {
@@ -57,11 +137,6 @@ foreach iterm $macro_pins {
       set leaf $driver
     }
   }
-  set advance $sram_advance
-  if {[[[$iterm getInst] getMaster] getName] eq "btb_bank"} {
-    set advance [string trim [read_file build/btb_bank/views/btb_bank_slow.insertion]]
-  }
-  set target [expr {$mean_arrival - $advance}]
   set tap [[$leaf findITerm A] getNet]
   set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set suffix [string map {. _} [[$iterm getInst] getName]]
@@ -73,7 +148,7 @@ foreach iterm $macro_pins {
   estimate_parasitics -placement
   while {[get_property [get_pins $pin] arrival_max_rise] > $target} {
     set upper [[[[net_driver $tap] getInst] findITerm A] getNet]
-    if {$upper eq $clock_net} break
+    if {$upper eq $root_net} break
     disconnect_pin [$tap getName] $buffer/A
     set tap $upper
     connect_pin [$tap getName] $buffer/A

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 load_stage $::env(DATABASE) func
 
 # fill every row; decap cells are left out because they would land against routed wires
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 check_placement -verbose
 global_connect

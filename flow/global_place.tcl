@@ -9,10 +9,37 @@ set tie_library [get_name [get_property [lindex [get_lib_cells */TIELOx1_ASAP7_7
 repair_tie_fanout $tie_library/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout $tie_library/TIEHIx1_ASAP7_75t_L/H
 
+# registers held east of the bank block during global placement, in rows of eight
+set held {}
+if {[llength $east_registers]} {
+  set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "btb_bank"} continue
+    set inst
+  }]
+  set east [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] xMax}]]
+  set south [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+  set north [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+  set anchor_x [expr {$east + 6000}]
+  set anchor_y [expr {($south + $north) / 2}]
+  foreach inst [$block getInsts] {
+    foreach pattern $east_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set index [llength $held]
+        $inst setLocation [expr {$anchor_x + ($index % 8) * 1600}] [expr {$anchor_y + ($index / 8) * 270}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        break
+      }
+    }
+  }
+  puts "[llength $held] registers held east of the bank block"
+}
+
 # pins follow a first placement, then the timing-driven placement
 global_placement -skip_io -density $placement_density
 place_level_pins $pin_sides
 global_placement -timing_driven -density $placement_density
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # chains by location, each in one clock domain
 set listing [open $build/scan_chains.txt w]

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 report_stage 8_global_route_before_repair [slack_lines func]
 
 # repair on global-route parasitics, with each legalised cell routed again
-repair_design
+repair_design_all
 repair_timing -setup -repair_tns 100
 # hold fell by 5 ps from global route to the extracted routed bank, so that much more margin
 # is repaired here

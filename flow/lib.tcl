@@ -51,6 +51,8 @@ proc load_stage {database mode} {
   keep_cells_out
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   read_sdc constraints/$level.$mode.sdc
+  # a cloned clock gate was left without its clock pin, so the resizer keeps away from them
+  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 }
 
 proc read_file {path} {
@@ -62,6 +64,14 @@ proc read_file {path} {
 
 # the chains' flop-to-flop paths are timed only with scan_en high, so it is freed while hold is
 # repaired and the shift paths are mended with the functional ones
+# the test inputs are constants in the functional constraints, so the resizer would leave their
+# nets unbuffered; they are freed while slew, capacitance and fanout are repaired
+proc repair_design_all {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 proc repair_hold {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin

@@ -4,7 +4,7 @@ load_stage $build/5_global_place.odb func
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, then legal rows
-repair_design
+repair_design_all
 detailed_placement
 estimate_parasitics -placement
 
@@ -13,9 +13,9 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-# hold at the fast corner, with margin for flat timing across the hierarchy. The scan
-# inputs' hold checks are unconditional, so this covers shift too.
-repair_timing -hold -hold_margin $hold_margin
+# hold at the fast corner, shift paths included, with margin for flat timing across the
+# hierarchy
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

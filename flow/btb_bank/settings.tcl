@@ -15,6 +15,9 @@ set macro_roles {
   D1 {u_data1\.} R0
 }
 
+# clock: buffers on the trunk from the pin to the root of the register tree
+set clock_trunk_buffers 0
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
@@ -34,5 +37,7 @@ set pin_sides {
 }
 
 # placement
+# no register is held in place during global placement
+set east_registers {}
 set placement_density 0.70
 set hold_margin 6

@@ -16,6 +16,9 @@ set macro_roles {
   I1 {u_ind1\.} R0
 }
 
+# clock: buffers on the trunk from the pin to the root of the register tree
+set clock_trunk_buffers 4
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
@@ -36,5 +39,8 @@ set pin_sides {
 }
 
 # placement
+# the lookup pipeline's edge-4 registers meet the banks' late responses in the merge and the
+# indirect table's address, so they are held east of the bank block during global placement
+set east_registers {u_lookup_in.slot_*}
 set placement_density 0.70
 set hold_margin 6

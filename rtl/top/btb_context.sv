@@ -16,8 +16,6 @@ module btb_context (
 );
 
   logic        switch_valid;
-  logic        switch_enable;
-  logic        switch_clk;
   logic [31:0] switch_pair;
 
   logic [31:0]       entry_valid;
@@ -31,19 +29,12 @@ module btb_context (
   logic [31:0]       dead_next;
 
   // switch capture
-  assign switch_enable = ctx_valid | reset;
-
-  btb_clock_gate u_switch_gate (
-    .clk       (clk),
-    .enable    (switch_enable),
-    .test_mode (test_mode),
-    .gated_clk (switch_clk)
-  );
-
-  always_ff @(posedge switch_clk) begin
+  // the enable comes straight from the port, too late for a clock gate that is clocked
+  // ahead of the registers, so the capture is a load enable
+  always_ff @(posedge clk) begin
     if (reset) begin
       switch_pair <= '0;
-    end else begin
+    end else if (ctx_valid) begin
       switch_pair <= {ctx_vmid, ctx_asid};
     end
   end

@@ -1,7 +1,6 @@
 module btb_lookup_in (
   input  logic             clk,
   input  logic             reset,
-  input  logic             test_mode,
   input  logic             lookup_valid_0,
   input  logic [47:0]      lookup_addr_0,
   input  logic             lookup_valid_1,
@@ -80,8 +79,6 @@ module btb_lookup_in (
 
   // address fields are folded on the way in so that edge 2 is steering only
   for (genvar slot = 0; slot < 2; slot++) begin : g_capture
-    logic        capture_enable;
-    logic        capture_clk;
     logic [14:0] high;
     logic [19:0] tag;
     logic [7:0]  set;
@@ -90,16 +87,9 @@ module btb_lookup_in (
     logic [7:0]  indirect_set;
     logic [5:0]  indirect_hash;
 
-    assign capture_enable = fetch_valid[slot] | reset;
-
-    btb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (capture_enable),
-      .test_mode (test_mode),
-      .gated_clk (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
+    // the enable comes straight from the port, too late for a clock gate that is clocked
+    // ahead of the registers, so the capture is a load enable
+    always_ff @(posedge clk) begin
       if (reset) begin
         high <= '0;
         tag <= '0;
@@ -108,7 +98,7 @@ module btb_lookup_in (
         offset <= '0;
         indirect_set <= '0;
         indirect_hash <= '0;
-      end else begin
+      end else if (fetch_valid[slot]) begin
         high <= fetch_addr[slot][47:33];
         tag <= fetch_addr[slot][34:15] ^ {7'b0, fetch_addr[slot][47:35]};
         set <= fetch_addr[slot][14:7];

@@ -137,7 +137,6 @@ module btb_top (
   btb_lookup_in u_lookup_in (
     .clk                (clk),
     .reset              (core_reset),
-    .test_mode          (test_mode),
     .lookup_valid_0     (lookup_valid_0),
     .lookup_addr_0      (lookup_addr_0),
     .lookup_valid_1     (lookup_valid_1),
@@ -198,7 +197,6 @@ module btb_top (
     .clk             (clk),
     .reset           (core_reset),
     .reset_pending   (core_reset_pending),
-    .test_mode       (test_mode),
     .upd_valid       (upd_valid),
     .upd_pc          (upd_pc),
     .upd_target      (upd_target),

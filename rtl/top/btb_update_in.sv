@@ -2,7 +2,6 @@ module btb_update_in (
   input  logic             clk,
   input  logic             reset,
   input  logic             reset_pending,
-  input  logic             test_mode,
   input  logic             upd_valid,
   input  logic [47:0]      upd_pc,
   input  logic [47:0]      upd_target,
@@ -30,8 +29,6 @@ module btb_update_in (
 );
 
   logic        accept;
-  logic        accept_enable;
-  logic        accept_clk;
   logic        update_valid;
   logic [47:1] update_pc;
   logic [47:0] update_target;
@@ -46,21 +43,15 @@ module btb_update_in (
 
   // acceptance
   assign accept = upd_valid & upd_ready;
-  assign accept_enable = accept | reset;
 
-  btb_clock_gate u_accept_gate (
-    .clk       (clk),
-    .enable    (accept_enable),
-    .test_mode (test_mode),
-    .gated_clk (accept_clk)
-  );
-
-  always_ff @(posedge accept_clk) begin
+  // the enable comes straight from the port, too late for a clock gate that is clocked
+  // ahead of the registers, so the capture is a load enable
+  always_ff @(posedge clk) begin
     if (reset) begin
       update_pc <= '0;
       update_target <= '0;
       update_type <= '0;
-    end else begin
+    end else if (accept) begin
       update_pc <= upd_pc[47:1];
       update_target <= upd_target;
       update_type <= upd_type;
