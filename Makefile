@@ -174,12 +174,31 @@ check-floorplan-bank: $(BANK)/6_place.odb
 check-floorplan-top: $(TOP)/6_place.odb
 	LEVEL=btb_top DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl | tee $(TOP)/check_floorplan.log
 
-# the check must reject a placed bank with one input pin moved to the east edge
+# the check must reject a placed bank with each kind of fault planted, and name the fault
+FLOORPLAN_FAULTS := build/own_checks/floorplan_faults
+FLOORPLAN_FAULT_LIST := \
+  plant_utilization:'FAIL utilization ' \
+  plant_channel:'FAIL T0 to T1 channel ' \
+  move_pin:'FAIL req_valid on the left edge, found right' \
+  plant_orientation:'FAIL T1 .* placed MY' \
+  plant_slvt:'FAIL slvt share ' \
+  plant_routing_layer:'FAIL signal and clock wires .* found above on M7'
+
 check-floorplan-fails: $(BANK)/6_place.odb
-	LEVEL=btb_bank DATABASE=$< DATABASE_OUT=$(BANK)/moved_pin.odb openroad -no_init -exit scripts/move_pin.tcl > $(BANK)/moved_pin.log
-	@if LEVEL=btb_bank DATABASE=$(BANK)/moved_pin.odb openroad -no_init -exit scripts/check_floorplan.tcl \
-	  > $(BANK)/check_moved_pin.log; then echo "check_floorplan passed a moved pin"; exit 1; fi
-	@grep FAIL $(BANK)/check_moved_pin.log
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	@status=0; for fault in $(FLOORPLAN_FAULT_LIST); do \
+	  script=$${fault%%:*}; expected=$${fault#*:}; \
+	  if ! LEVEL=btb_bank DATABASE=$< DATABASE_OUT=$(FLOORPLAN_FAULTS)/$$script.odb \
+	    openroad -no_init -exit scripts/$$script.tcl > $(FLOORPLAN_FAULTS)/$$script.log 2>&1; then \
+	    echo "$$script: fault not planted"; status=1; \
+	  elif LEVEL=btb_bank DATABASE=$(FLOORPLAN_FAULTS)/$$script.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULTS)/check_$$script.log 2>&1; then \
+	    echo "$$script: check_floorplan passed"; status=1; \
+	  elif ! found=$$(grep -m1 -E "^$$expected" $(FLOORPLAN_FAULTS)/check_$$script.log); then \
+	    echo "$$script: check_floorplan failed without '$$expected'"; status=1; \
+	  else echo "$$script: $$found"; \
+	  fi; \
+	done; exit $$status
 
 include flow/backend.mk
 
@@ -229,3 +248,16 @@ scan-sim-fails: $(BANK)/6_place.odb
 	@if LEVEL=btb_bank DATABASE=build/scan_sim_fault/btb_bank.odb scripts/scan_shift.sh build/scan_sim_fault/out; then \
 	  echo "scan shift simulation passed a flop without scan enable"; exit 1; fi
 	@grep '^chain .* FAIL' build/scan_sim_fault/out/run.log
+
+# flat timing of the routed top with the bank's netlist and parasitics in each copy, one corner a session
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p build/flat_timing
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner PARASITICS=spef TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v \
+	    TOP_SPEF=$(TOP)/final_$$corner.spef BANK_SPEF=$(BANK)/final_$$corner.spef SDC=constraints/btb_top.func.sdc \
+	    REPORT=build/flat_timing/$$corner.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat_timing/$$corner.log 2>&1 || status=1; \
+	  grep -q "^PASS flat timing $$corner" build/flat_timing/$$corner.log || status=1; \
+	  grep -E '^(PASS|FAIL) flat timing' build/flat_timing/$$corner.log || tail -5 build/flat_timing/$$corner.log; \
+	done; exit $$status

@@ -19,6 +19,7 @@ proc check {condition message} {
 proc microns {value} { return [expr {$value / 1000.0}] }
 
 # targets of the specification
+set max_slvt_share 0.35
 if {$level eq "btb_bank"} {
   set target_utilization 0.54
   set target_aspect 1.6
@@ -29,7 +30,7 @@ if {$level eq "btb_bank"} {
   set target_utilization 0.52
   set target_aspect 2.0
   set target_layers {M1 M7}
-  set target_supply {M8 M9}
+  set target_supply {M7 M8 M9}
   set target_chains {clk 3 cfg_clk 1}
   set max_channel 12.0
 }
@@ -39,6 +40,16 @@ check {abs($utilization - $target_utilization) < 1e-6} "utilization setting $uti
 check {abs($aspect_ratio - $target_aspect) < 1e-6} "aspect setting $aspect_ratio"
 check {$max_routing_layer eq [lindex $target_layers 1]} "signal layers up to $max_routing_layer"
 check {$top_supply_layer eq [lindex $target_supply end]} "supply up to $top_supply_layer"
+
+# a routed database has wires on most of its signal nets
+set signal_nets 0
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} { lappend routed_nets $net }
+}
+set routed [expr {[llength $routed_nets] > $signal_nets / 2}]
 
 # outline and utilization of the placed level: cells, taps, macros and blocks over the core
 set core [$block getCoreArea]
@@ -51,7 +62,11 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set placed [expr {$placed_area / $core_area}]
-check {abs($placed - $target_utilization) <= 0.01} "utilization [format %.2f [expr {100 * $placed}]] %"
+if {$routed} {
+  puts "utilization [format %.2f [expr {100 * $placed}]] % when routed, held to the starting target only when placed"
+} else {
+  check {abs($placed - $target_utilization) <= 0.01} "utilization [format %.2f [expr {100 * $placed}]] %"
+}
 
 # macros and keep-outs
 set halo [expr {round($macro_halo * 1000)}]
@@ -206,6 +221,47 @@ foreach inst [$block getInsts] {
 }
 check {$stitched == $flops} "$stitched of $flops scan flops on chains"
 check {[llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] DFF*]] == 0} "no flop without scan"
+
+# slvt share of the cells, without taps, fillers and macros
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set share [expr {double($slvt) / $cells}]
+check {$share <= $max_slvt_share} "slvt share [format %.1f [expr {100 * $share}]] % ($slvt of $cells cells)"
+
+# routing layers, once the level is routed: every layer that a signal or clock wire or via reaches
+set top_layer [lindex $target_layers 1]
+set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
+set above {}
+set decoder [odb::dbWireDecoder]
+foreach net $routed_nets {
+  set layers {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend layers [[$decoder getVia] getTopLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if {[$layer getRoutingLevel] > $top_level} { dict lappend above [$layer getName] [$net getName] }
+  }
+}
+if {[llength $routed_nets]} {
+  set found [lmap {layer nets} $above {format "%s (%d nets, first %s)" $layer [llength $nets] [lindex $nets 0]}]
+  check {![dict size $above]} "signal and clock wires of [llength $routed_nets] nets up to $top_layer[expr {[llength $found] ? ", found above on [join $found {, }]" : ""}]"
+} else {
+  puts "no routed nets, so the routing layers are left to the routed database"
+}
 
 # supply layers
 set supply_layers {}

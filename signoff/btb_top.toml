@@ -41,3 +41,232 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after global placement"
+
+# the chip grid feeds the top where its bumps land on the m9 straps, modelled as a source
+# point every 50 um along each strap (points written by scripts/ir_sources.tcl from the
+# top's grid). Each bank draws the power of its own sign-off run, macros included.
+[power]
+sources.VDD = [
+  ["M9", 10.360, 27.151],
+  ["M9", 10.360, 77.151],
+  ["M9", 10.360, 127.151],
+  ["M9", 10.360, 177.151],
+  ["M9", 10.360, 227.151],
+  ["M9", 35.360, 27.151],
+  ["M9", 35.360, 77.151],
+  ["M9", 35.360, 127.151],
+  ["M9", 35.360, 177.151],
+  ["M9", 35.360, 227.151],
+  ["M9", 60.360, 27.151],
+  ["M9", 60.360, 77.151],
+  ["M9", 60.360, 127.151],
+  ["M9", 60.360, 177.151],
+  ["M9", 60.360, 227.151],
+  ["M9", 85.360, 27.151],
+  ["M9", 85.360, 77.151],
+  ["M9", 85.360, 127.151],
+  ["M9", 85.360, 177.151],
+  ["M9", 85.360, 227.151],
+  ["M9", 110.360, 27.151],
+  ["M9", 110.360, 77.151],
+  ["M9", 110.360, 127.151],
+  ["M9", 110.360, 177.151],
+  ["M9", 110.360, 227.151],
+  ["M9", 135.360, 27.151],
+  ["M9", 135.360, 77.151],
+  ["M9", 135.360, 127.151],
+  ["M9", 135.360, 177.151],
+  ["M9", 135.360, 227.151],
+  ["M9", 160.360, 27.151],
+  ["M9", 160.360, 77.151],
+  ["M9", 160.360, 127.151],
+  ["M9", 160.360, 177.151],
+  ["M9", 160.360, 227.151],
+  ["M9", 185.360, 27.151],
+  ["M9", 185.360, 77.151],
+  ["M9", 185.360, 127.151],
+  ["M9", 185.360, 177.151],
+  ["M9", 185.360, 227.151],
+  ["M9", 210.360, 27.151],
+  ["M9", 210.360, 77.151],
+  ["M9", 210.360, 127.151],
+  ["M9", 210.360, 177.151],
+  ["M9", 210.360, 227.151],
+  ["M9", 235.360, 27.151],
+  ["M9", 235.360, 77.151],
+  ["M9", 235.360, 127.151],
+  ["M9", 235.360, 177.151],
+  ["M9", 235.360, 227.151],
+  ["M9", 260.360, 27.151],
+  ["M9", 260.360, 77.151],
+  ["M9", 260.360, 127.151],
+  ["M9", 260.360, 177.151],
+  ["M9", 260.360, 227.151],
+  ["M9", 285.360, 27.151],
+  ["M9", 285.360, 77.151],
+  ["M9", 285.360, 127.151],
+  ["M9", 285.360, 177.151],
+  ["M9", 285.360, 227.151],
+  ["M9", 310.360, 27.151],
+  ["M9", 310.360, 77.151],
+  ["M9", 310.360, 127.151],
+  ["M9", 310.360, 177.151],
+  ["M9", 310.360, 227.151],
+  ["M9", 335.360, 27.151],
+  ["M9", 335.360, 77.151],
+  ["M9", 335.360, 127.151],
+  ["M9", 335.360, 177.151],
+  ["M9", 335.360, 227.151],
+  ["M9", 360.360, 27.151],
+  ["M9", 360.360, 77.151],
+  ["M9", 360.360, 127.151],
+  ["M9", 360.360, 177.151],
+  ["M9", 360.360, 227.151],
+  ["M9", 385.360, 27.151],
+  ["M9", 385.360, 77.151],
+  ["M9", 385.360, 127.151],
+  ["M9", 385.360, 177.151],
+  ["M9", 385.360, 227.151],
+  ["M9", 410.360, 27.151],
+  ["M9", 410.360, 77.151],
+  ["M9", 410.360, 127.151],
+  ["M9", 410.360, 177.151],
+  ["M9", 410.360, 227.151],
+  ["M9", 435.360, 27.151],
+  ["M9", 435.360, 77.151],
+  ["M9", 435.360, 127.151],
+  ["M9", 435.360, 177.151],
+  ["M9", 435.360, 227.151],
+  ["M9", 460.360, 27.151],
+  ["M9", 460.360, 77.151],
+  ["M9", 460.360, 127.151],
+  ["M9", 460.360, 177.151],
+  ["M9", 460.360, 227.151],
+  ["M9", 485.360, 27.151],
+  ["M9", 485.360, 77.151],
+  ["M9", 485.360, 127.151],
+  ["M9", 485.360, 177.151],
+  ["M9", 485.360, 227.151],
+  ["M9", 510.360, 27.151],
+  ["M9", 510.360, 77.151],
+  ["M9", 510.360, 127.151],
+  ["M9", 510.360, 177.151],
+  ["M9", 510.360, 227.151],
+  ["M9", 535.360, 27.151],
+  ["M9", 535.360, 77.151],
+  ["M9", 535.360, 127.151],
+  ["M9", 535.360, 177.151],
+  ["M9", 535.360, 227.151],
+]
+sources.VSS = [
+  ["M9", 7.160, 27.151],
+  ["M9", 7.160, 77.151],
+  ["M9", 7.160, 127.151],
+  ["M9", 7.160, 177.151],
+  ["M9", 7.160, 227.151],
+  ["M9", 32.160, 27.151],
+  ["M9", 32.160, 77.151],
+  ["M9", 32.160, 127.151],
+  ["M9", 32.160, 177.151],
+  ["M9", 32.160, 227.151],
+  ["M9", 57.160, 27.151],
+  ["M9", 57.160, 77.151],
+  ["M9", 57.160, 127.151],
+  ["M9", 57.160, 177.151],
+  ["M9", 57.160, 227.151],
+  ["M9", 82.160, 27.151],
+  ["M9", 82.160, 77.151],
+  ["M9", 82.160, 127.151],
+  ["M9", 82.160, 177.151],
+  ["M9", 82.160, 227.151],
+  ["M9", 107.160, 27.151],
+  ["M9", 107.160, 77.151],
+  ["M9", 107.160, 127.151],
+  ["M9", 107.160, 177.151],
+  ["M9", 107.160, 227.151],
+  ["M9", 132.160, 27.151],
+  ["M9", 132.160, 77.151],
+  ["M9", 132.160, 127.151],
+  ["M9", 132.160, 177.151],
+  ["M9", 132.160, 227.151],
+  ["M9", 157.160, 27.151],
+  ["M9", 157.160, 77.151],
+  ["M9", 157.160, 127.151],
+  ["M9", 157.160, 177.151],
+  ["M9", 157.160, 227.151],
+  ["M9", 182.160, 27.151],
+  ["M9", 182.160, 77.151],
+  ["M9", 182.160, 127.151],
+  ["M9", 182.160, 177.151],
+  ["M9", 182.160, 227.151],
+  ["M9", 207.160, 27.151],
+  ["M9", 207.160, 77.151],
+  ["M9", 207.160, 127.151],
+  ["M9", 207.160, 177.151],
+  ["M9", 207.160, 227.151],
+  ["M9", 232.160, 27.151],
+  ["M9", 232.160, 77.151],
+  ["M9", 232.160, 127.151],
+  ["M9", 232.160, 177.151],
+  ["M9", 232.160, 227.151],
+  ["M9", 257.160, 27.151],
+  ["M9", 257.160, 77.151],
+  ["M9", 257.160, 127.151],
+  ["M9", 257.160, 177.151],
+  ["M9", 257.160, 227.151],
+  ["M9", 282.160, 27.151],
+  ["M9", 282.160, 77.151],
+  ["M9", 282.160, 127.151],
+  ["M9", 282.160, 177.151],
+  ["M9", 282.160, 227.151],
+  ["M9", 307.160, 27.151],
+  ["M9", 307.160, 77.151],
+  ["M9", 307.160, 127.151],
+  ["M9", 307.160, 177.151],
+  ["M9", 307.160, 227.151],
+  ["M9", 332.160, 27.151],
+  ["M9", 332.160, 77.151],
+  ["M9", 332.160, 127.151],
+  ["M9", 332.160, 177.151],
+  ["M9", 332.160, 227.151],
+  ["M9", 357.160, 27.151],
+  ["M9", 357.160, 77.151],
+  ["M9", 357.160, 127.151],
+  ["M9", 357.160, 177.151],
+  ["M9", 357.160, 227.151],
+  ["M9", 382.160, 27.151],
+  ["M9", 382.160, 77.151],
+  ["M9", 382.160, 127.151],
+  ["M9", 382.160, 177.151],
+  ["M9", 382.160, 227.151],
+  ["M9", 407.160, 27.151],
+  ["M9", 407.160, 77.151],
+  ["M9", 407.160, 127.151],
+  ["M9", 407.160, 177.151],
+  ["M9", 407.160, 227.151],
+  ["M9", 432.160, 27.151],
+  ["M9", 432.160, 77.151],
+  ["M9", 432.160, 127.151],
+  ["M9", 432.160, 177.151],
+  ["M9", 432.160, 227.151],
+  ["M9", 457.160, 27.151],
+  ["M9", 457.160, 77.151],
+  ["M9", 457.160, 127.151],
+  ["M9", 457.160, 177.151],
+  ["M9", 457.160, 227.151],
+  ["M9", 482.160, 27.151],
+  ["M9", 482.160, 77.151],
+  ["M9", 482.160, 127.151],
+  ["M9", 482.160, 177.151],
+  ["M9", 482.160, 227.151],
+  ["M9", 507.160, 27.151],
+  ["M9", 507.160, 77.151],
+  ["M9", 507.160, 127.151],
+  ["M9", 507.160, 177.151],
+  ["M9", 507.160, 227.151],
+  ["M9", 532.160, 27.151],
+  ["M9", 532.160, 77.151],
+  ["M9", 532.160, 127.151],
+  ["M9", 532.160, 177.151],
+  ["M9", 532.160, 227.151],
+]
