@@ -573,14 +573,26 @@ timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and for hold also at
 FF.
 
 The root of the top's clock tree is at the middle of the bank block.
+``clk`` enters at the middle of the south edge and runs up the middle channel
+on a trunk of four buffers to that root, because a root placed by the tree
+builder at the sinks' centre hung on one unbuffered wire of about 140 um from
+the pin and added some 200 ps before the first branch.
 The clock pins of the four banks sit on the middle channel about 85 um east
-and west of the root, so the four branches are equal by construction.
-Each bank's insertion delay is taken from its timing view, and the top's tree
-is balanced against it, so that the registers on the two sides of every
-crossing see the same mean arrival, which the port budgets assume.
-In both levels the macros' clock pins are leaves of the register tree, so the
+and west of the root, and each is driven by a buffer of its own from the
+root, so the four branches are equal by construction.
+A bank's registers are clocked later than its pin by the insertion delay of
+the bank's own tree, which is read from the bank's slow timing view (about
+300 ps).
+The top's register tree is built from the same root and is then delayed a
+buffer at a time until its mean arrival is no earlier than the banks'
+registers', so that the registers on the two sides of every crossing see
+nearly the same mean arrival, which the port budgets assume.
+In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one
-tree.
+tree, and each SRAM is clocked about 60 ps ahead of the registers' mean where
+the tree allows it, because its read data starts the longest stage.
+The tree builder is given the root and every gated net by name, since with
+named roots it builds no tree for a net that is left out.
 In a bank the clock enters on the north edge, close to the macros' clock pins
 at the north end of their pin edges.
 Clock gates are instantiated through the clock-gate wrapper on an ASAP7
@@ -690,11 +702,13 @@ M9 straps.
 The top takes the larger share because its grid carries the current of the
 four banks as well as its own, down through M9, M8 and M7 to the banks' pins,
 while a bank's grid carries only its own.
-A timing abstract carries no current, so the top's sign-off configuration
-gives each ``btb_bank`` instance 16 mW for its macros plus its measured cell
-power, drawn at its M6 supply pins.
-Cell power is taken from the activity of the workload run, which has not been
-measured yet.
+A timing abstract carries no current, so each ``btb_bank`` instance at the
+top draws the power of the bank's own sign-off run at its M6 supply pins,
+which is the sign-off command's default for a hardened block.
+That run counts the bank's four macros at 4 mW each and its cells at the
+activity of the workload run.
+The top's supply is fed at 110 points a rail, 50 um apart along each M9
+strap, and ``scripts/ir_sources.tcl`` writes them from the top's grid.
 
 ECO revision
 ------------

@@ -62,16 +62,12 @@ foreach port {cfg_clk} {
   if {[$block findBTerm $port] ne "NULL"} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
 }
 
-# tree, with the clock gates free for the builder to rewire. The dummy loads are left out
-# because the builder finds no master for a cell of the second corner's libraries
-# (CTS-0118). Leaf clusters are kept small, since a leaf buffer legalised 30 um from 16 sinks
-# gave 86 ps of clock slew at the typical corner.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-unset_dont_touch $clock_gates
+# tree; the dummy loads are left out because the builder finds no master for a cell of the
+# second corner's libraries (CTS-0118). Leaf clusters are kept small, since a leaf buffer
+# legalised 30 um from 16 sinks gave 86 ps of clock slew at the typical corner.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
-set_dont_touch $clock_gates
 set register_roots [lmap iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] } else continue
 }]
@@ -174,7 +170,7 @@ report_clock_skew >> $build/7_cts_latency.rpt
 report_stage 7_cts_before_repair [slack_lines func]
 
 # setup, then hold with the flat-timing margin
-repair_timing -setup -repair_tns 100
+repair_setup
 detailed_placement
 estimate_parasitics -placement
 repair_hold $hold_margin

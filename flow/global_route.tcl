@@ -14,7 +14,7 @@ report_stage 8_global_route_before_repair [slack_lines func]
 
 # repair on global-route parasitics, with each legalised cell routed again
 repair_design_all
-repair_timing -setup -repair_tns 100
+repair_setup
 # hold fell by 5 ps from global route to the extracted routed bank, so that much more margin
 # is repaired here
 repair_hold [expr {$hold_margin + 6}]

@@ -51,8 +51,6 @@ proc load_stage {database mode} {
   keep_cells_out
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   read_sdc constraints/$level.$mode.sdc
-  # a cloned clock gate was left without its clock pin, so the resizer keeps away from them
-  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 }
 
 proc read_file {path} {
@@ -70,6 +68,15 @@ proc repair_design_all {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# a cloned clock gate was left without its clock pin, so the clock gates are held while setup
+# is repaired
+proc repair_setup {} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_dont_touch $clock_gates
+  repair_timing -setup -repair_tns 100
+  unset_dont_touch $clock_gates
 }
 
 proc repair_hold {margin} {

@@ -9,7 +9,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup at the slow corner
-repair_timing -setup -repair_tns 100
+repair_setup
 detailed_placement
 estimate_parasitics -placement
 

@@ -17,7 +17,6 @@ read_sdc constraints/$level.func.sdc
 
 # the placed bank has no clock tree yet, and an unbuffered clock net gives the model an
 # insertion delay of several nanoseconds. A tree is built here for the views only.
-unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
