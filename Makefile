@@ -261,3 +261,17 @@ flat-timing:
 	  grep -q "^PASS flat timing $$corner" build/flat_timing/$$corner.log || status=1; \
 	  grep -E '^(PASS|FAIL) flat timing' build/flat_timing/$$corner.log || tail -5 build/flat_timing/$$corner.log; \
 	done; exit $$status
+
+# the top's supply feed points for the IR-drop run, to be copied into its sign-off configuration
+.PHONY: ir-sources
+ir-sources: $(TOP)/3_pdn.odb
+	DATABASE=$< openroad -no_init -exit scripts/ir_sources.tcl
+
+# every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
+# hours long, so outside CI
+.PHONY: signoff
+signoff: handoff-bank handoff-top
+	signoff run signoff/btb_bank.toml --record
+	signoff run signoff/btb_top.toml --record
+	$(MAKE) --no-print-directory flat-timing xcheck check-floorplan-bank check-floorplan-top
+	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final

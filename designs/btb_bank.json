@@ -57,7 +57,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_bank",
+      "+test=update_hazards",
+      "+test=sweep",
+      "+test=saturate",
+      "+test=context",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=indirect",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -597,6 +597,10 @@ In a bank the clock enters on the north edge, close to the macros' clock pins
 at the north end of their pin edges.
 Clock gates are instantiated through the clock-gate wrapper on an ASAP7
 ``ICG`` cell, with its ``SE`` pin on ``test_mode``.
+Registers that load on a port's valid (the lookup, update and context-switch
+captures) use a load enable rather than a clock gate, because a gate is
+clocked about 265 ps ahead of the registers that the port budgets count from,
+so its enable would have to arrive that much earlier than the register's data.
 
 Resets
 ------

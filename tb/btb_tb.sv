@@ -1066,7 +1066,7 @@ module btb_tb;
   logic [6:0] sweep_bits [4][256];
   int         sweep_owner [4][256][8];
   int         sweep_evicted [4][256];
-  branch_t    sweep_branch [4][256][WAYS + 4];
+  branch_t    sweep_branch [4][256][WAYS + 5];
 
   function automatic void sweep_allocate(int bank, int set, int index);
     int way;
@@ -1134,6 +1134,31 @@ module btb_tb;
     run_cycles(8);
   endtask
 
+  // a lower way and then the upper one in every set, so that the victim follows the pair bit
+  // that the lower touch left, across the touches of the other sets of its group
+  task automatic path_hits(int first, int count);
+    int way;
+    int bank;
+    branch_t branch;
+    logic [47:0] addr;
+    for (int set = first; set < first + count; set++) begin
+      for (int touch = 0; touch < 2; touch++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            bank = 2 * half + slot;
+            way = touch == 0 ? $urandom_range(3) : WAYS - 1;
+            branch = sweep_branch[bank][set][sweep_owner[bank][set][way]];
+            addr = fetch_addr(branch.pc, $urandom_range(int'(branch.pc[4:1])));
+            look(slot, addr, expect_hit(branch, addr, 0));
+            sweep_bits[bank][set] = lru_touch(sweep_bits[bank][set], way);
+          end
+          next_cycle();
+        end
+      end
+    end
+    run_cycles(8);
+  endtask
+
   // last victims miss
   task automatic sweep_victims(int first, int count);
     branch_t branch;
@@ -1162,8 +1187,10 @@ module btb_tb;
       end
     end
     for (int first = 0; first < 256; first += group) begin
-      for (int step = 0; step < WAYS + 4; step++) begin
-        if (step >= WAYS)
+      for (int step = 0; step < WAYS + 5; step++) begin
+        if (step == WAYS + 4)
+          path_hits(first, group);
+        else if (step >= WAYS)
           sweep_hits(first, group, (step - WAYS) % 2);
         for (int set = first; set < first + group; set++) begin
           for (int bank = 0; bank < 4; bank++) begin
@@ -1182,7 +1209,7 @@ module btb_tb;
 
       // kept and evicted branches
       for (int set = first; set < first + group; set++) begin
-        for (int index = 0; index < WAYS + 4; index++) begin
+        for (int index = 0; index < WAYS + 5; index++) begin
           for (int half = 0; half < 2; half++) begin
             for (int slot = 0; slot < 2; slot++) begin
               branch = sweep_branch[2 * half + slot][set][index];
@@ -1239,6 +1266,68 @@ module btb_tb;
     if (counted_predictions != 2 * window)
       fail($sformatf("%0d predictions without replay in %0d cycles of distinct-bank pairs",
                      counted_predictions, window));
+  endtask
+
+  // several branches of one block in one set, with way w at offset (base + w * stride) mod 17, so
+  // that over all 272 trials each pair of ways meets each pair of distinct offsets once; offset 16
+  // gives that way a branch of another block
+  task automatic block_trials();
+    branch_t placed [4][$];
+    int offset;
+    int set;
+    int first;
+    int bank;
+    int trial;
+    branch_t branch;
+    branch_t base;
+    logic [47:0] addr;
+    expect_t record;
+    for (int round = 0; round < 68; round++) begin
+      set = take_set();
+      for (bank = 0; bank < 4; bank++) begin
+        trial = 4 * round + bank;
+        placed[bank].delete();
+        base = make_branch(bank, set, 0, 0);
+        for (int way = 0; way < WAYS; way++) begin
+          offset = (trial % 17 + way * (1 + trial / 17)) % 17;
+          if (offset < 16) begin
+            branch = base;
+            branch.pc[4:1] = 4'(offset);
+            branch.target = make_target(branch.pc);
+            branch.branch_type = 2'($urandom_range(3));
+            placed[bank].push_back(branch);
+          end else begin
+            branch = make_branch(bank, set, $urandom_range(15), $urandom_range(2));
+          end
+          train(branch);
+        end
+      end
+      wait_quiet();
+
+      // every fetch offset returns the first branch at or after it
+      for (int fetch_offset = 0; fetch_offset < 16; fetch_offset++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            bank = 2 * half + slot;
+            first = -1;
+            foreach (placed[bank][index])
+              if (int'(placed[bank][index].pc[4:1]) >= fetch_offset &&
+                  (first < 0 || placed[bank][index].pc[4:1] < placed[bank][first].pc[4:1]))
+                first = index;
+            addr = fetch_addr(placed[bank][0].pc, fetch_offset);
+            if (first < 0)
+              record = expect_kind(EXPECT_MISS);
+            else if (placed[bank][first].branch_type == 2'd3)
+              record = no_expect();
+            else
+              record = expect_hit(placed[bank][first], addr, 0);
+            look(slot, addr, record);
+          end
+          next_cycle();
+        end
+      end
+    end
+    run_cycles(8);
   endtask
 
   task automatic run_same_bank();
@@ -1337,6 +1426,8 @@ module btb_tb;
     same_bank_percent = 60;
     run_cycles(600);
     traffic = TRAFFIC_NONE;
+
+    block_trials();
   endtask
 
   function automatic logic [19:0] partial_tag(logic [47:0] addr);
@@ -1396,15 +1487,24 @@ module btb_tb;
     end
   endtask
 
-  // merge compare at every buffer position
+  // merge compare at every buffer position, against an update that differs in one field
   task automatic buffer_position_trials();
     branch_t held;
     branch_t other;
     logic [47:0] addr;
     int bit_number;
+    int home_pair;
+    int other_pair;
+    home_pair = current_pair;
+    other_pair = home_pair + 1;
+
+    // a second live context, so that the switches below hit in the context table
+    switch_to(other_pair);
+    switch_to(home_pair);
+    wait_passes_done();
     for (int bank = 0; bank < 4; bank++) begin
       for (int position = 1; position < 8; position++) begin
-        for (int field = 0; field < 3; field++) begin
+        for (int field = 0; field < 4; field++) begin
           wait_quiet();
           traffic = TRAFFIC_SATURATE;
           traffic_bank = bank;
@@ -1416,7 +1516,6 @@ module btb_tb;
           for (int index = 0; index < position; index++)
             train(make_branch(bank, 127, $urandom_range(15), $urandom_range(2)));
           held = make_branch(bank, take_set(), $urandom_range(14), $urandom_range(2));
-          train(held);
           other = held;
           case (field)
             0: begin
@@ -1424,25 +1523,45 @@ module btb_tb;
               other.pc[bit_number] = ~held.pc[bit_number];
             end
             1: other.pc[4:1] = held.pc[4:1] + 4'd1;
-            default: other.pc[14:7] = 8'(take_set());
+            2: begin
+              bit_number = 7 + (7 * bank + position) % 8;
+              held.pc[bit_number] = 1'((7 * bank + position) / 8);
+              other.pc[bit_number] = ~held.pc[bit_number];
+            end
+            default: ;
           endcase
+          train(held);
           other.target = make_target(other.pc);
           other.branch_type = 2'($urandom_range(2));
+
+          // the same branch in another context, after the last update of the old one
+          if (field == 3)
+            switch_to(other_pair);
           train(other);
 
           // with eight updates held, the last one waits for the first write
           run_cycles(12);
           traffic = TRAFFIC_NONE;
           wait_quiet();
-          addr = fetch_addr(held.pc, 0);
-          look(0, addr, expect_hit(held, addr, 0));
-          next_cycle();
           addr = fetch_addr(other.pc, int'(other.pc[4:1]));
           look(0, addr, expect_hit(other, addr, 0));
+          next_cycle();
+          if (field == 3) begin
+            switch_to(home_pair);
+            next_cycle();
+          end
+          addr = fetch_addr(held.pc, 0);
+          look(0, addr, expect_hit(held, addr, 0));
           next_cycle();
         end
       end
     end
+
+    // the second context leaves no entries behind
+    for (int tag = 0; tag < 32; tag++)
+      if (tag_pair(tag) == other_pair)
+        kill_tag(tag);
+    wait_passes_done();
   endtask
 
   // victims chosen in full sets while a lookup touch of the same set or another is in flight
@@ -2071,6 +2190,79 @@ module btb_tb;
     end
   endtask
 
+  // eight buffered updates of a held-off bank, three in a row of a tag that dies; their credits
+  // let one more update in, and it is younger than every other and is written last
+  task automatic buffer_age_trials();
+    int home_tag;
+    int dying_tag;
+    int bank;
+    branch_t held [$];
+    branch_t refill;
+    branch_t branch;
+    bit presented;
+    bit dying;
+    logic [47:0] addr;
+    for (int first = 1; first < 6; first++) begin
+      wait_passes_done();
+      wait_quiet();
+      bank = first % 4;
+      home_tag = int'(model.current_tag);
+      dying_tag = (home_tag + first) % 32;
+      if (tag_pair(dying_tag) < 0 || tag_pair(home_tag) < 0) begin
+        fail($sformatf("setup: tags %0d and %0d are not both in the context table", home_tag, dying_tag));
+        break;
+      end
+      traffic = TRAFFIC_SATURATE;
+      traffic_bank = bank;
+      traffic_percent = 0;
+      run_cycles(4);
+      held.delete();
+      for (int step = 0; step <= 8; step++) begin
+        if (step > 0) begin
+          branch = make_branch(bank, take_set(), $urandom_range(15), $urandom_range(2));
+          present_update(branch, presented);
+          if (!presented)
+            fail("setup: a buffered update was not accepted at once");
+          held.push_back(branch);
+        end
+        dying = step >= first && step < first + 3;
+        switch_now(tag_pair(dying ? dying_tag : home_tag));
+        next_cycle();
+      end
+      run_cycles(4);
+      cfg_write_now(ADDR_DEAD, 32'(1) << dying_tag);
+      refill = make_branch(bank, take_set(), $urandom_range(15), $urandom_range(2));
+      train(refill);
+      drain_updates();
+      run_cycles(4);
+      traffic = TRAFFIC_NONE;
+      wait_quiet();
+
+      // the others hit
+      foreach (held[index]) begin
+        if (index >= first && index < first + 3)
+          continue;
+        addr = fetch_addr(held[index].pc, $urandom_range(int'(held[index].pc[4:1])));
+        look(0, addr, expect_hit(held[index], addr, 0));
+        next_cycle();
+      end
+      addr = fetch_addr(refill.pc, 0);
+      look(0, addr, expect_hit(refill, addr, 0));
+      next_cycle();
+
+      // the dropped ones miss in their own context once it lives again
+      wait_passes_done();
+      switch_to(tag_pair(dying_tag));
+      next_cycle();
+      for (int index = first; index < first + 3; index++) begin
+        look(0, fetch_addr(held[index].pc, 0), expect_kind(EXPECT_MISS));
+        next_cycle();
+      end
+      switch_to(tag_pair(home_tag));
+      next_cycle();
+    end
+  endtask
+
   task automatic run_saturate();
     logic [31:0] lengths_before [5];
     logic [31:0] value;
@@ -2197,6 +2389,8 @@ module btb_tb;
     for (int round = 0; round < 3; round++)
       for (int bank = 0; bank < 4; bank++)
         buffer_deaths(bank, round);
+
+    buffer_age_trials();
   endtask
 
   task automatic run_context();
@@ -3092,11 +3286,11 @@ module btb_tb;
     end
     if (test_name == "same_bank") begin
       selected = 2;
-      watchdog_cycles = 6000;
+      watchdog_cycles = 12000;
     end
     if (test_name == "update_hazards") begin
       selected = 3;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 50000;
     end
     if (test_name == "sweep") begin
       selected = 4;
@@ -3104,7 +3298,7 @@ module btb_tb;
     end
     if (test_name == "saturate") begin
       selected = 5;
-      watchdog_cycles = 30000;
+      watchdog_cycles = 40000;
     end
     if (test_name == "context") begin
       selected = 6;
