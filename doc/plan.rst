@@ -493,6 +493,49 @@ output registers.
 The north band holds the register port and the test ports, and the south band
 the update and context inputs with ``clk`` and ``rst_n``.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5a791ff, and the outlines are derived again from
+that netlist's measured areas, as the floorplan stages compute them.
+Each flop is counted at the size of its scan twin, because scan replaces it
+before placement, and the tap cells are counted once the rows exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - placed area (um2)
+     - ``btb_bank``
+     - ``btb_top``
+   * - standard cells at scan size
+     - 3,328.6
+     - 2,476.7
+   * - macros (four SRAMs; four banks and two SRAMs)
+     - 5,617.9
+     - 74,316.7
+   * - tap cells
+     - 87.9
+     - 285.7
+   * - placed area
+     - 9,034.4
+     - 77,079.1
+   * - core area at 54% and 52%
+     - 16,730
+     - 148,229
+   * - core at 1.6:1 and 2:1, on the row and site grid
+     - 163.73 x 102.06 um
+     - 544.32 x 272.16 um
+   * - die, with the 2.16 um core margin
+     - 168.05 x 106.38 um
+     - 548.64 x 276.48 um
+
+The bank's core is 4% wider and taller than the estimate of 157 by 98 um,
+because its cells take 3,329 um2 against the estimated 2,700.
+The top's core is 8% larger than the estimate in each direction, because it
+is built around the measured banks (a bank block of 346.90 by 223.56 um with
+10.8 um channels) and its columns come out 98.93 um wide.
+
 Eastward nets
 ~~~~~~~~~~~~~
 

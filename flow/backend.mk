@@ -7,6 +7,8 @@ btb_bank_LEFS := $(KIT_LEFS)
 btb_bank_GDS := $(KIT_GDS)
 btb_top_LEFS := $(KIT_LEFS) $(BANK)/views/btb_bank.lef
 btb_top_GDS := $(KIT_GDS) $(BANK)/final.gds
+btb_bank_CLOCK := 7_cts
+btb_top_CLOCK := 7_balance
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
 
@@ -21,7 +23,7 @@ $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/cts.stamp
 
 $$($(1)_DIR)/global_route.stamp: flow/global_route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
-$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_cts.odb $$($(1)_DIR)/global_route.stamp
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/$$($(1)_CLOCK).odb $$($(1)_DIR)/global_route.stamp
 	$$(call stage,$(1),8_global_route,flow/global_route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
 $$($(1)_DIR)/route.stamp: flow/route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
@@ -29,10 +31,16 @@ $$($(1)_DIR)/route.stamp: flow/route.tcl constraints/$(1).func.sdc $$($(1)_SHARE
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/route.stamp
 	$$(call stage,$(1),9_route,flow/route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
+# clock nets whose driver stands far from its registers, buffered on the routed database
+$$($(1)_DIR)/clock_eco.stamp: flow/clock_eco.tcl flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/9_clock_eco.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/clock_eco.stamp
+	$$(call stage,$(1),9_clock_eco,flow/clock_eco.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+
 # fill, final database, DEF, netlist and parasitics
 $$($(1)_DIR)/finish.stamp: flow/finish.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/finish.stamp
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/9_clock_eco.odb $$($(1)_DIR)/finish.stamp
 	$$(call stage,$(1),10_finish,flow/finish.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
 # the technology file names its LEFs relative to the DEF's folder; streamed from elsewhere,
@@ -51,6 +59,14 @@ endef
 
 $(eval $(call backend,btb_bank))
 $(eval $(call backend,btb_top))
+
+# at the top, each bank's clock branch is delayed until the banks' registers line up with the
+# top's once the tree is legalised
+$(TOP)/balance.stamp: flow/btb_top/clock_balance.tcl flow/scan_chains.tcl constraints/btb_top.func.sdc \
+  $(btb_top_SHARED) FORCE
+	$(stamp)
+$(TOP)/7_balance.odb: $(TOP)/7_cts.odb $(TOP)/balance.stamp
+	$(call stage,btb_top,7_balance,flow/btb_top/clock_balance.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 .PHONY: cts-bank global-route-bank route-bank finish-bank gds-bank handoff-bank
 .PHONY: cts-top global-route-top route-top finish-top gds-top handoff-top

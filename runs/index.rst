@@ -1,11 +1,10 @@
 Runs
 ====
 
-Figures come from the flow's own reports (``6_place_*.rpt`` in each level's
-build folder), at placement with estimated parasitics, ideal clocks and both
-corner Liberty loaded.
-Nothing has been routed in a committed run yet, so overflow and DRC are not
-available.
+Figures come from the flow's own reports in each level's build folder: at
+placement with estimated parasitics and ideal clocks, after the clock tree
+with propagated clocks, and after routing with extracted parasitics, with
+both corners' Liberty loaded. Sign-off figures are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +70,54 @@ available.
      - n/a
      - 15,131 / 52.09%
 
+   * - 06 first route
+     - 1b5e850
+     - btb_bank
+     - GDS, sign-off
+     - +4.3 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 25,210 placed / 55.29%
+   * - 07 second route
+     - 84a691f
+     - btb_bank
+     - GDS, views, sign-off
+     - +63.4 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 25,371 placed / 55.57%
+   * - 08 clock and placement trials
+     - 5a791ff
+     - btb_top
+     - global route
+     - -7.2
+     - -14.5
+     - +1.3
+     - 0
+     - n/a
+     - 15,910 placed / 52.46%
+   * - 09 first route
+     - 84a691f
+     - btb_top
+     - GDS, sign-off started
+     - -81.2
+     - -355.1
+     - -22.7
+     - 0
+     - 0
+     - 15,917 placed / 52.46%
+
 Records of the runs that decided something follow.
 
 .. toctree::
 
    01-ways
    03-top-counter-path
+   06-bank-first-route
+   07-bank-second-route
+   08-top-clock-and-placement
+   09-top-first-route

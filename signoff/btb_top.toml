@@ -36,6 +36,26 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "register-port reset pin, asynchronous, taken through a two-flop synchronizer on cfg_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_regs.core_ack"]
+reason = "the register port's request and acknowledge, each taken through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_data", "u_cfg_port.request_address", "u_cfg_port.request_write"]
+reason = "address, write flag and write data are held stable while the request is high and are used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "read data is held stable while the acknowledge is high and is loaded into cfg_rdata only at the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["lookup_addr_0[0]", "lookup_addr_1[0]", "upd_pc[0]"]
+reason = "addresses are taken in 2-byte units and bit 0 is ignored (Interface specification, Conventions)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

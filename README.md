@@ -12,52 +12,93 @@ and a top (`btb_top`) with the steering, context table, dead mask, walker
 control, a 1,024-entry indirect table in two more macros, the merge and a
 register port on its own asynchronous clock.
 
-![btb_top after placement](doc/img/btb_top_placed.png)
+![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the placed top (run 05): the 2 by 2 bank block with 10.8 um
-channels, the west and east logic columns and the two indirect macros on the
-east edge.
+The picture is the routed top (run 09, supply nets hidden): the 2 by 2 bank
+block with 10.8 um channels, the clock trunk and the lookup bundle along the
+middle channel, and the merge, indirect table and output logic in the east
+column. Note that the placer put nearly all of the top's logic in the east
+column rather than the west one that the plan assigns to the input
+registers, context table and walker; this is open. The routed bank is in
+`doc/img/btb_bank_routed.png`.
 
-**Status: not signed off.** Both levels are placed at 850 MHz from the full
-RTL. Nothing is routed yet, so no `signoff` run beyond the function and early
-checks exists. The figures below are from commit 4c758b1 (RTL, bench) and
-86e9bd5 (flow), with the runs named in `runs/index.rst`.
+**Status: not signed off.** Both levels are routed to GDS from the frozen
+RTL. `btb_bank` passes every sign-off check but the clock-pin slew (one of
+30 groups); `btb_top` misses setup by 81 ps and hold by 23 ps in its first
+routed run, and its full sign-off run is listed below. Figures come from the
+commits named in the table, with the runs in `runs/index.rst`.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS func SS: bank +153.2 ps, top -5.6 ps (estimated parasitics, ideal clocks) | runs 04, 05 |
-| hold | 8 ps uncertainty, also at FF | placed hold WNS FF: bank +5.7 ps, top +5.8 ps | runs 04, 05 |
-| register-port clock | 100 MHz, asynchronous | constrained; crossings bounded by `set_max_delay` | constraints/ |
-| scan shift | 100 MHz, own mode | bank placed WNS shift +3,241 ps; top -3,220 ps on the clock-gate enables (open) | runs 04, 05 |
-| lookup latency | at most 6 cycles | 6 in every bench run (`bench_lookup_latency_cycles`) | signoff bench, 4c758b1 |
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | signoff bench, 4c758b1 |
-| SLVT share | at most 35% of cells | bank 12.5%, top 9.0% after placement | runs 04, 05 |
-| utilization | 54% bank, 52% top | 53.59% and 52.09% after placement | runs 04, 05 |
-| channels between partitions | at most 12 um | 10.8 um | run 05 |
-| routing layers | bank M1-M6, top M1-M7, M8/M9 power | set in the flow; not routed yet | -- |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | not run | -- |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +63.4 ps (func SS); top: -81.2 ps after routing, extracted (flow report) | runs 07, 09 |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +2.2 ps (FF); top: -22.7 ps after routing (flow report) | runs 07, 09 |
+| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` lists the register port's crossings (entries added after run 09) | run 09 |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,230 ps, hold +2.2 ps; top: placed shift +452.9 ps | runs 07, 08 |
+| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, 75b80d7 |
+| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, 75b80d7 |
+| SLVT share | at most 35% of cells | bank 12.2%, top 7.4% after placement | runs 07, 08 |
+| utilization | 54% bank, 52% top at the start | 54.07% and 52.17% after placement (55.6% and 52.5% after routing) | runs 07, 09 |
+| channels between partitions | at most 12 um | 10.8 um | run 09 |
+| routing layers | bank M1-M6, top M1-M7, M8/M9 power | bank: sign-off `routing` passes (no wire above M6); top: M7 is the highest signal layer in global routing | runs 07, 09 |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.47% (sign-off `ir`); top: run 09 in progress | run 07 |
+| DRC | no class beyond a stock block's | bank: sign-off `drc` passes (0 violations); top: 0 router violations | runs 07, 09 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
-| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,092 a bank at `WAYS` = 5, 13,882 at the top, at synthesis | run 01 |
+| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 13,882 at the top, at synthesis | run 01 |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
 synthesis (runs/01-ways.rst); a bank holds 1,280 entries and the block 5,120.
+Every figure that involves `fakeram_256x128` rests on its typical-only view
+and is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 5a791ff, the last change being the load enables
+of the port captures that run 08 asked for. The outlines derived from that
+netlist (Design plan, Outlines at RTL freeze) are 168.05 x 106.38 um for the
+bank and 548.64 x 276.48 um for the top. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Closed and open
 
 Closed: the interface specification, the plan and the review table; the full
-RTL of both levels; the reference model and the self-checking bench, whose 12
-runs pass in `signoff run --only design,bench`; the four-state reset check in
-Icarus, which also fails on a planted fault; constraints for `func` and
-`shift`; both levels synthesized, floorplanned, gridded, scan-stitched (20
-chains) and placed; the floorplan and scan check, which also fails on a moved
-pin.
+RTL of both levels; the reference model and the self-checking bench (12
+runs); mutants (top draw 30 of 30, bank draw 28 of 30) and coverage (100% of
+lines and branches), both in CI; the four-state reset check in Icarus; the
+scan shift simulation of every chain (bank 4 chains of 812 and 813 flops, top
+20 chains through the banks), which fails on a planted broken scan enable;
+the floorplan and scan check, which fails on a planted fault of each class
+(utilization, channel, pin side, orientation, SLVT share, routing layer);
+the flat timing script, which fails on missing or mismatched inputs; both
+levels synthesized, placed, clock-tree built, routed, filled and streamed to
+GDS by `make`; the bank's views per corner, one session each.
 
-Open, each listed in `signoff/pending`: mutants (20 of 30 caught, 26 needed),
-coverage, the top's shift-mode gating check, clock trees, routing, GDS and
-views of both levels, the full `signoff` runs, flat timing, the scan shift
-simulation, IR drop and the ECO revision.
+Open, each listed in `signoff/pending` with its figure:
+
+- The bank's clock-pin slew, 93.3 ps at TT against 60 ps, at the registers of
+  the scattered pseudo-LRU groups. A scripted ECO stage on the routed database
+  (`flow/clock_eco.tcl`) buffers the 61 clock nets whose driver stands more
+  than 10 um from its registers; its run had not finished at this commit.
+- The top's setup (-81.2 ps) and hold (-22.7 ps) after routing. The cause
+  found so far is the clock balance: once legalised, the top's registers were
+  clocked up to 160 ps after the banks' registers. A stage that delays each
+  bank's branch (`flow/btb_top/clock_balance.tcl`) brought the placed top to
+  +9.5 ps setup and +6.0 ps hold, and is in `make` for the next run.
+- The top's placement puts its west-column logic in the east column.
+- The top's full sign-off run (run 09) had passed lock, size, equiv, design,
+  rtl, bench, coverage, mutants and placement; it failed structure (three
+  unread address bit 0 inputs, now allowed with a reason) and crossings (the
+  register port's crossings, now listed); the rest had not finished at this
+  commit.
+- Flat timing of the routed pair and the top's IR drop are not yet run on
+  the final databases.
+- The ECO revision is not built.
+
+Two bank mutants survive, and neither can change a value at the ports: a
+reset value of `rsp_target`, which no lookup can reach before the clearing
+pass ends, and a pseudo-LRU touch register reset to 1, whose extra touch is
+overwritten before any victim is read.
 
 ## Running it
 
@@ -67,15 +108,21 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Verilator,
 Icarus and KLayout.
 
 - Test command (CI, `.ci/run`): `make ci`. It runs `signoff run
-  signoff/btb_top.toml --only lock,design,bench`, the four-state reset check
+  signoff/btb_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check
   and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
   and scan check with its planted fault.
-- Placement of both levels: `make place-bank`, then `make views-bank` and
-  `make place-top`.
+- Both levels to GDS and views: `make handoff-bank handoff-top` (the top is
+  built on the routed bank's views; stages rerun when the content of their
+  inputs changes).
 - Sign-off of a level: `signoff run signoff/btb_bank.toml` and
-  `signoff run signoff/btb_top.toml`, which need the routed databases that
-  are not built yet.
+  `signoff run signoff/btb_top.toml`.
+- Everything from a clean checkout, sign-off and the project's own checks:
+  `make signoff` (hours; not in CI).
+- Own checks: `make flat-timing`, `make scan-sim-bank scan-sim-top`
+  (`SCAN_STAGE=final` for the routed databases), `make check-floorplan-bank`,
+  `make check-floorplan-fails`, `make xcheck xcheck-fails`,
+  `make scan-sim-fails`.
 
 Make `build/` a link to a scratch folder before building; nothing in it is
 committed.
