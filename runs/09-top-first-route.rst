@@ -65,15 +65,31 @@ and walker control in the west column, so the lookup inputs now cross the
 die along the middle channel before their capture registers. No region holds
 those cells west yet.
 
-Sign-off items seen when this record was written::
+Sign-off (``signoff run signoff/btb_top.toml --record``, 47 minutes to the
+timing results)::
 
-   PASS  lock, size, equiv, design, rtl, bench (16 of 16), coverage, mutants, placement
+   PASS  lock, size, equiv, design, rtl, bench (16 of 16), coverage, mutants,
+         placement, grid, drc, parasitics, corners, lvs, constrained,
+         exceptions, sdc
    FAIL  structure   unread_input: lookup_addr_0[0], lookup_addr_1[0], upd_pc[0]
    FAIL  crossings   unlisted/func: 3284 crossings with no [[crossing]] entry
    FAIL  gatesim     pending/*: nothing fails under the pending row btb_top:gatesim
+   FAIL  slack       setup/func/SS: -0.081229 ns, u_update_in.indirect_target[24]$_SDFFE_PP0P_/QN
+                     to u_bank2/upd_target[23]; 13 of 8478 endpoints miss
+                     hold/func/SS: -0.029798 ns, lookup_addr_0[1] to
+                     u_lookup_in.g_capture[0].offset[0]$_SDFFE_PP0P_/D; 65 endpoints miss
+                     hold/func/FF: -0.011428 ns; 28 endpoints miss
+   FAIL  electrical  slew/func/SS: 93 pins over; worst rebuffer8697/A 0.6434 ns (at most 0.32)
+                     capacitance/func/SS: 9 pins over; worst place4859/Y 104.4 fF (at most 92.16)
+   FAIL  clocks      slew/func/TT: 96.678 ps (at most 60), u_regs.core_read_data[24]$_DFF_P_/CLK;
+                     8 of 3707 pins over
 
-The unread inputs are address bit 0, which the specification ignores, and
-are now allowed with that reason; the register port's request, acknowledge
-and held data are now listed as crossings; the stale pending row is removed.
-The remaining checks (timing, power, IR drop, DRC, LVS and the rest) had not
-finished.
+Port skew passed. The unread inputs are address bit 0, which the
+specification ignores, and are now allowed with that reason; the register
+port's request, acknowledge and held data are now listed as crossings; the
+stale pending row is removed. The slew and capacitance misses are on the long
+nets that cross the die from the east column to the banks and the west pins,
+a consequence of the logic placed in the east column. The hold misses are at
+the lookup capture registers, which stand in the east column at the end of
+a long input wire while the port's minimum delay counts from the mean
+arrival.

@@ -24,16 +24,18 @@ registers, context table and walker; this is open. The routed bank is in
 
 **Status: not signed off.** Both levels are routed to GDS from the frozen
 RTL. `btb_bank` passes every sign-off check but the clock-pin slew (one of
-30 groups); `btb_top` misses setup by 81 ps and hold by 23 ps in its first
-routed run, and its full sign-off run is listed below. Figures come from the
+30 groups); `btb_top` in its first routed run passes DRC, LVS, the grid,
+constraints and port skew, and misses setup by 81 ps, hold by 30 ps, slew
+and capacitance on nets that cross the die, and clock-pin slew on 8 of 3,707
+registers. Figures come from the
 commits named in the table, with the runs in `runs/index.rst`.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +63.4 ps (func SS); top: -81.2 ps after routing, extracted (flow report) | runs 07, 09 |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +2.2 ps (FF); top: -22.7 ps after routing (flow report) | runs 07, 09 |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +63.4 ps (func SS); top: sign-off -81.2 ps (13 endpoints) | runs 07, 09 |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +2.2 ps (FF); top: sign-off -29.8 ps (SS), -11.4 ps (FF) | runs 07, 09 |
 | register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` lists the register port's crossings (entries added after run 09) | run 09 |
 | scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,230 ps, hold +2.2 ps; top: placed shift +452.9 ps | runs 07, 08 |
 | lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, 75b80d7 |
@@ -43,7 +45,7 @@ commits named in the table, with the runs in `runs/index.rst`.
 | channels between partitions | at most 12 um | 10.8 um | run 09 |
 | routing layers | bank M1-M6, top M1-M7, M8/M9 power | bank: sign-off `routing` passes (no wire above M6); top: M7 is the highest signal layer in global routing | runs 07, 09 |
 | static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.47% (sign-off `ir`); top: run 09 in progress | run 07 |
-| DRC | no class beyond a stock block's | bank: sign-off `drc` passes (0 violations); top: 0 router violations | runs 07, 09 |
+| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 07, 09 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
 | cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 13,882 at the top, at synthesis | run 01 |
 
@@ -86,10 +88,12 @@ Open, each listed in `signoff/pending` with its figure:
   bank's branch (`flow/btb_top/clock_balance.tcl`) brought the placed top to
   +9.5 ps setup and +6.0 ps hold, and is in `make` for the next run.
 - The top's placement puts its west-column logic in the east column.
-- The top's full sign-off run (run 09) had passed lock, size, equiv, design,
-  rtl, bench, coverage, mutants and placement; it failed structure (three
-  unread address bit 0 inputs, now allowed with a reason) and crossings (the
-  register port's crossings, now listed); the rest had not finished at this
+- The top's full sign-off run (run 09) passed lock, size, equiv, design,
+  rtl, bench, coverage, mutants, placement, grid, drc, lvs, parasitics,
+  corners, constrained, exceptions and sdc. It failed slack, electrical and
+  clocks (figures above and in runs/09), structure (three unread address bit
+  0 inputs, now allowed with a reason) and crossings (the register port's
+  crossings, now listed). Power, IR drop and routing had not reported at this
   commit.
 - Flat timing of the routed pair and the top's IR drop are not yet run on
   the final databases.
