@@ -76,31 +76,39 @@ foreach entry $far_nets {
 }
 place_new_cells $statuses
 
-# the buffered registers are clocked later, so hold into them is mended before routing
-estimate_parasitics -placement
-set statuses {}
-foreach inst [$block getInsts] {
-  dict set statuses $inst [$inst getPlacementStatus]
-}
-repair_hold [expr {$hold_margin + 6}]
-place_new_cells $statuses
-
-# every net whose pins changed is routed again
-set pins_after [net_pins]
-set rerouted 0
-dict for {net pins} $pins_after {
-  if {[dict exists $pins_before $net] && [dict get $pins_before $net] eq $pins} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+proc reroute_changed {pins_before} {
+  set rerouted 0
+  dict for {net pins} [net_pins] {
+    if {[dict exists $pins_before $net] && [dict get $pins_before $net] eq $pins} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
+  puts "nets routed again: $rerouted"
 }
-puts "nets routed again: $rerouted"
+
+proc cell_statuses {} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+  }
+  return $statuses
+}
+
+# the buffered registers are clocked later, so hold into them is mended before routing. A
+# first trial with 12 ps of margin on placement parasitics left one endpoint at -2 ps once
+# routed, so the margin here is 22 ps.
+estimate_parasitics -placement
+set statuses [cell_statuses]
+repair_hold [expr {$hold_margin + 16}]
+place_new_cells $statuses
+reroute_changed $pins_before
 global_route -end_incremental -congestion_report_file $build/9_clock_eco_congestion.rpt
-
 detailed_route -output_drc $build/9_clock_eco_drc.rpt -verbose 1
-write_db $::env(DATABASE_OUT)
 
+# the database is written before extraction, which drops the router's patches
+write_db $::env(DATABASE_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_clock_eco.spef

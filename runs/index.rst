@@ -110,6 +110,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - 15,917 placed / 52.46%
+   * - 10 clock ECO
+     - with record 10
+     - btb_bank
+     - GDS, views, sign-off PASS
+     - +68.8 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0
+     - 0
+     - 25,371 placed / 56.93%
 
 Records of the runs that decided something follow.
 
@@ -121,3 +131,4 @@ Records of the runs that decided something follow.
    07-bank-second-route
    08-top-clock-and-placement
    09-top-first-route
+   10-bank-clock-eco

@@ -1,15 +1,30 @@
 name,figure,value
 btb_bank,bench_lookup_latency_cycles,6
 btb_bank,bench_lookups_per_cycle,2
-btb_bank,cell_area_um2,3579.62
+btb_bank,cell_area_um2,3806.81
 btb_bank,core_area_um2,16710.1
 btb_bank,die_area_um2,17876.9
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,4
-btb_bank,hold_slack_ns,0.002194
+btb_bank,hold_slack_ns,0.011592
 btb_bank,period_ns,1.176
-btb_bank,power_mw,28.5517
-btb_bank,setup_slack_ns,0.063379
+btb_bank,power_mw,28.5826
+btb_bank,setup_slack_ns,0.068845
 btb_bank,synth_cells,26088
 btb_bank,timed_endpoints,13854
-btb_bank,wire_length_um,182851
+btb_bank,wire_length_um,186741
+btb_top,bench_lookup_latency_cycles,6
+btb_top,bench_lookups_per_cycle,2
+btb_top,cell_area_um2,3107.57
+btb_top,core_area_um2,148142
+btb_top,die_area_um2,151688
+btb_top,excepted_endpoints,1460
+btb_top,exceptions,16
+btb_top,hold_slack_ns,-0.029798
+btb_top,max_delays_ns,1.176
+btb_top,period_ns,1.176
+btb_top,power_mw,132.024
+btb_top,setup_slack_ns,-0.081229
+btb_top,synth_cells,14324
+btb_top,timed_endpoints,17292
+btb_top,wire_length_um,349848

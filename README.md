@@ -19,35 +19,38 @@ block with 10.8 um channels, the clock trunk and the lookup bundle along the
 middle channel, and the merge, indirect table and output logic in the east
 column. Note that the placer put nearly all of the top's logic in the east
 column rather than the west one that the plan assigns to the input
-registers, context table and walker; this is open. The routed bank is in
+registers, context table and walker; this is open. The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS from the frozen
-RTL. `btb_bank` passes every sign-off check but the clock-pin slew (one of
-30 groups); `btb_top` in its first routed run passes DRC, LVS, the grid,
-constraints and port skew, and misses setup by 81 ps, hold by 30 ps, slew
-and capacitance on nets that cross the die, and clock-pin slew on 8 of 3,707
-registers. Figures come from the
+**Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10:
+setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean). `btb_top`,
+in its first routed run (run 09), passes DRC, LVS, routing, the grid,
+constraints, crossings and port skew, and misses setup by 81 ps, hold by
+30 ps, slew and capacitance on nets that cross the die, clock-pin slew on 8
+of 3,707 registers and the 2% IR-drop share (3.58%). Figures come from the
 commits named in the table, with the runs in `runs/index.rst`.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +63.4 ps (func SS); top: sign-off -81.2 ps (13 endpoints) | runs 07, 09 |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +2.2 ps (FF); top: sign-off -29.8 ps (SS), -11.4 ps (FF) | runs 07, 09 |
-| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` lists the register port's crossings (entries added after run 09) | run 09 |
-| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,230 ps, hold +2.2 ps; top: placed shift +452.9 ps | runs 07, 08 |
-| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, 75b80d7 |
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, 75b80d7 |
-| SLVT share | at most 35% of cells | bank 12.2%, top 7.4% after placement | runs 07, 08 |
-| utilization | 54% bank, 52% top at the start | 54.07% and 52.17% after placement (55.6% and 52.5% after routing) | runs 07, 09 |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off -81.2 ps (13 endpoints, into the banks' inputs) | runs 10, 09 |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off -29.8 ps (SS), -11.4 ps (FF) | runs 10, 09 |
+| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 09 and its rerun of crossings |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: sign-off `slack` shift mode passes setup, hold as in func; scan shift simulation passes every chain of both routed levels | runs 10, 09 |
+| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 09, 10 |
+| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 09, 10 |
+| SLVT share | at most 35% of cells | bank 12.2%, top 7.4% after placement | runs 07, 09 |
+| utilization | 54% bank, 52% top at the start | 54.07% and 52.17% after placement (56.9% and 52.5% at the end) | runs 07, 09, 10 |
 | channels between partitions | at most 12 um | 10.8 um | run 09 |
-| routing layers | bank M1-M6, top M1-M7, M8/M9 power | bank: sign-off `routing` passes (no wire above M6); top: M7 is the highest signal layer in global routing | runs 07, 09 |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.47% (sign-off `ir`); top: run 09 in progress | run 07 |
-| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 07, 09 |
+| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 09 |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 3.58% VDD and 3.16% VSS with each bank at its own 28.58 mW (fails) | runs 10, 09 |
+| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 09 |
+| clock tree | ASAP7: clock-pin slew at most 60 ps at TT | bank 53.4 ps, skew 83 ps, port skew 29 ps; top 96.7 ps on 8 registers (fails), port skew passes | runs 10, 09 |
+| flat timing | own script, both levels' final netlists and parasitics | setup -220.3 ps and hold -95.4 ps at SS; banks' registers clocked 79 to 107 ps before the top's | runs 07 and 09 databases |
+| power | -- | bank 28.58 mW, top 132.0 mW (banks included), workload activity | runs 10, 09 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
-| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 13,882 at the top, at synthesis | run 01 |
+| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 09 |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
 synthesis (runs/01-ways.rst); a bank holds 1,280 entries and the block 5,120.
@@ -72,31 +75,31 @@ scan shift simulation of every chain (bank 4 chains of 812 and 813 flops, top
 20 chains through the banks), which fails on a planted broken scan enable;
 the floorplan and scan check, which fails on a planted fault of each class
 (utilization, channel, pin side, orientation, SLVT share, routing layer);
-the flat timing script, which fails on missing or mismatched inputs; both
+the flat timing script, which fails on missing or mismatched inputs and has
+run on the final databases; both
 levels synthesized, placed, clock-tree built, routed, filled and streamed to
-GDS by `make`; the bank's views per corner, one session each.
+GDS by `make`; the bank's views per corner, one session each; the bank's
+sign-off (SIGNOFF PASS, run 10).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The bank's clock-pin slew, 93.3 ps at TT against 60 ps, at the registers of
-  the scattered pseudo-LRU groups. A scripted ECO stage on the routed database
-  (`flow/clock_eco.tcl`) buffers the 61 clock nets whose driver stands more
-  than 10 um from its registers; its run had not finished at this commit.
-- The top's setup (-81.2 ps) and hold (-22.7 ps) after routing. The cause
-  found so far is the clock balance: once legalised, the top's registers were
-  clocked up to 160 ps after the banks' registers. A stage that delays each
-  bank's branch (`flow/btb_top/clock_balance.tcl`) brought the placed top to
-  +9.5 ps setup and +6.0 ps hold, and is in `make` for the next run.
-- The top's placement puts its west-column logic in the east column.
-- The top's full sign-off run (run 09) passed lock, size, equiv, design,
-  rtl, bench, coverage, mutants, placement, grid, drc, lvs, parasitics,
-  corners, constrained, exceptions and sdc. It failed slack, electrical and
-  clocks (figures above and in runs/09), structure (three unread address bit
-  0 inputs, now allowed with a reason) and crossings (the register port's
-  crossings, now listed). Power, IR drop and routing had not reported at this
-  commit.
-- Flat timing of the routed pair and the top's IR drop are not yet run on
-  the final databases.
+- The top's timing: setup -81.2 ps and hold -29.8 ps in sign-off. The cause
+  found is the clock balance: once legalised, the top's registers were
+  clocked up to 160 ps after the banks' registers (flat timing shows 79 to
+  107 ps). The stage `flow/btb_top/clock_balance.tcl`, which delays each
+  bank's branch, brought the top's clock-tree database of run 09 to +9.5 ps
+  setup and +6.0 ps hold; it is in `make` but has not yet run through
+  routing.
+- The top's placement puts its west-column logic in the east column, so the
+  lookup inputs and the requests to the west banks cross the die. This
+  causes the slew and capacitance misses and the hold misses at the lookup
+  captures.
+- The top's IR drop, 3.58% against its 2% share, over the north banks.
+- The top's clock-pin slew on 8 registers; the clock ECO stage that closed
+  the bank's is in `make` for the top too.
+- The top of run 09 was built on the bank views of run 07; the bank's views
+  have since changed with its clock ECO (insertion 222.9 to 229.9 ps), so
+  `make` rebuilds the top from its clock tree.
 - The ECO revision is not built.
 
 Two bank mutants survive, and neither can change a value at the ports: a
