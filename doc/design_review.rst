@@ -131,7 +131,11 @@ the testbench run (``test=NAME``) or the layout run that covers each fix.
        abstract carries no current, so the top's 2% check could pass with most
        of its load missing.
      - high
-     - The top's sign-off configuration gives each ``btb_bank`` instance
-       16 mW for its macros plus its measured cell power, drawn at its M6
-       supply pins.
-     - the top's IR-drop run, not yet run
+     - Each ``btb_bank`` instance at the top draws the power of the bank's
+       own sign-off run (28.58 mW, its four macros at 4 mW each included) at
+       its M6 supply pins, and the top's supply is fed at source points every
+       50 um along its M9 straps.
+       With that load the top's drop is 3.58%, over its 2% share, so the
+       case held and the top's grid over the banks is still to be
+       strengthened.
+     - the top's ``ir`` check (run 09, fails at 3.58%)
