@@ -120,6 +120,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - 25,371 placed / 56.93%
+   * - 11 balanced clock
+     - with record 11
+     - btb_top
+     - global route
+     - -68.7
+     - -124.8
+     - +11.9
+     - 0
+     - n/a
+     - 15,917 placed / 52.43%
 
 Records of the runs that decided something follow.
 
@@ -132,3 +142,4 @@ Records of the runs that decided something follow.
    08-top-clock-and-placement
    09-top-first-route
    10-bank-clock-eco
+   11-top-balanced-global-route

@@ -87,9 +87,9 @@ Open, each listed in `signoff/pending` with its figure:
   found is the clock balance: once legalised, the top's registers were
   clocked up to 160 ps after the banks' registers (flat timing shows 79 to
   107 ps). The stage `flow/btb_top/clock_balance.tcl`, which delays each
-  bank's branch, brought the top's clock-tree database of run 09 to +9.5 ps
-  setup and +6.0 ps hold; it is in `make` but has not yet run through
-  routing.
+  bank's branch, took the top's global-route setup miss from -115.2 ps to
+  -68.7 ps (run 11, not routed further); the remaining misses run from the
+  update input, placed east, into the west banks.
 - The top's placement puts its west-column logic in the east column, so the
   lookup inputs and the requests to the west banks cross the die. This
   causes the slew and capacitance misses and the hold misses at the lookup
