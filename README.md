@@ -28,7 +28,9 @@ in its first routed run (run 09), passes DRC, LVS, routing, the grid,
 constraints, crossings and port skew, and misses setup by 81 ps, hold by
 30 ps, slew and capacitance on nets that cross the die, clock-pin slew on 8
 of 3,707 registers and the 2% IR-drop share (3.58%). Figures come from the
-commits named in the table, with the runs in `runs/index.rst`.
+runs named in the table; `runs/index.rst` gives the commit of each (the bank
+of run 10 from f8c10cf, the top of run 09 from 84a691f on the bank views of
+run 07).
 
 ## Targets and measured results
 
