@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
@@ -142,15 +143,18 @@ $(TOP)/pdn.stamp: flow/btb_top/pdn.tcl $(TOP_SHARED) FORCE
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.stamp
 	$(call stage,btb_top,3_pdn,flow/btb_top/pdn.tcl)
 
-$(TOP)/scan.stamp: flow/scan_replace.tcl $(TOP_SHARED) FORCE
+$(TOP)/scan.stamp: flow/scan_replace.tcl flow/btb_top/regions.tcl $(TOP_SHARED) FORCE
 	$(stamp)
 $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/scan.stamp
 	$(call stage,btb_top,4_scan,flow/scan_replace.tcl)
+	$(call stage,btb_top,4_regions,flow/btb_top/regions.tcl,DATABASE=$@ REGIONS=hold)
 
-$(TOP)/global_place.stamp: flow/global_place.tcl flow/scan_chains.tcl constraints/btb_top.func.sdc $(TOP_SHARED) FORCE
+$(TOP)/global_place.stamp: flow/global_place.tcl flow/scan_chains.tcl flow/btb_top/regions.tcl \
+  constraints/btb_top.func.sdc $(TOP_SHARED) FORCE
 	$(stamp)
 $(TOP)/5_global_place.odb: $(TOP)/4_scan.odb $(TOP)/global_place.stamp
 	$(call stage,btb_top,5_global_place,flow/global_place.tcl)
+	$(call stage,btb_top,5_regions,flow/btb_top/regions.tcl,DATABASE=$@ REGIONS=release)
 
 $(TOP)/place.stamp: flow/place.tcl flow/report.tcl constraints/btb_top.func.sdc constraints/btb_top.shift.sdc \
   $(TOP_SHARED) FORCE
@@ -262,6 +266,25 @@ flat-timing:
 	  grep -E '^(PASS|FAIL) flat timing' build/flat_timing/$$corner.log || tail -5 build/flat_timing/$$corner.log; \
 	done; exit $$status
 
+# clock arrival at each level's port registers, by interface, from the final netlist and parasitics
+.PHONY: port-clock port-clock-fails
+port-clock:
+	@mkdir -p build/port_clock
+	@status=0; for level in btb_bank btb_top; do for corner in slow fast; do \
+	  LEVEL=$$level CORNER=$$corner sta -no_init -no_splash -exit scripts/port_clock.tcl \
+	    > build/port_clock/$${level}_$$corner.log 2>&1 || status=1; \
+	  grep -q "^PASS port clock $$level $$corner" build/port_clock/$${level}_$$corner.log || status=1; \
+	  grep -E '^(PASS|FAIL) port clock' build/port_clock/$${level}_$$corner.log || tail -5 build/port_clock/$${level}_$$corner.log; \
+	done; done; exit $$status
+
+# the top's netlist read with the bank's parasitics must fail
+port-clock-fails:
+	@mkdir -p build/port_clock
+	@if LEVEL=btb_top CORNER=slow SPEF=$(BANK)/final_slow.spef REPORT=build/port_clock/fault.rpt \
+	  sta -no_init -no_splash -exit scripts/port_clock.tcl > build/port_clock/fault.log 2>&1; then \
+	  echo "port clock passed on the bank's parasitics"; exit 1; fi
+	@grep -m1 "^FAIL port clock" build/port_clock/fault.log
+
 # the top's supply feed points for the IR-drop run, to be copied into its sign-off configuration
 .PHONY: ir-sources
 ir-sources: $(TOP)/3_pdn.odb
@@ -273,5 +296,5 @@ ir-sources: $(TOP)/3_pdn.odb
 signoff: handoff-bank handoff-top
 	signoff run signoff/btb_bank.toml --record
 	signoff run signoff/btb_top.toml --record
-	$(MAKE) --no-print-directory flat-timing xcheck check-floorplan-bank check-floorplan-top
+	$(MAKE) --no-print-directory flat-timing port-clock xcheck check-floorplan-bank check-floorplan-top
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final

@@ -493,6 +493,34 @@ output registers.
 The north band holds the register port and the test ports, and the south band
 the update and context inputs with ``clk`` and ``rst_n``.
 
+The timing-driven placer does not keep this order by itself: left free, it
+drew the context table, the walker control and the update input towards the
+indirect table in the east column (run 11).
+Their registers are therefore held in placement regions through global
+placement only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - region
+     - box
+     - registers
+   * - west
+     - the west column, full height
+     - lookup captures and request context, context table, walker control
+   * - north
+     - the north band above the bank block
+     - register port and configuration registers
+   * - south
+     - the south band below the bank block
+     - update input and credits
+
+The regions are removed before legalisation, because the legaliser keeps
+every other cell out of a region and the rest of the core cannot take them.
+The lookup pipeline's edge-4 registers are held east of the bank block in the
+same way.
+
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -756,6 +784,42 @@ That run counts the bank's four macros at 4 mW each and its cells at the
 activity of the workload run.
 The top's supply is fed at 110 points a rail, 50 um apart along each M9
 strap, and ``scripts/ir_sources.tcl`` writes them from the top's grid.
+
+The banks draw 114 of the top's 132 mW through their M6 pins, so the top's
+grid is sized for them rather than for its own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M7
+     - 0.544
+     - 2.7 over the banks, 10.8 elsewhere
+     - joins M8 to the banks' M6 pins
+   * - M8
+     - 2.0
+     - 8.0
+     - spreads the current of each M9 strap, and carries no signal
+   * - M9
+     - 2.0
+     - 25
+     - carries the bumps, 50 um apart along each strap
+
+Note that the solver lets a hardened block's current enter at the middle of
+each of its supply pin shapes, so a bank's 41 mA enters along the bank's
+vertical centre line rather than across its area.
+With the first grid (M7 every 10.8 um, M8 and M9 1.6 um wide every 25 um)
+the drop at a bank came out 14 mV larger than at the worst standard cell
+(3.58% in all, run 09).
+The dense M7 straps over the banks carry that current to the pins in more
+places, and the dense M8 straps spread it from the bumps.
+M7 keeps its 10.8 um pitch in the columns and bands, where it routes signals.
+The grid was chosen on the power-grid database with only the macros drawing
+current, where the drop fell from 3.58% to 1.22% (run 12).
 
 ECO revision
 ------------

@@ -91,6 +91,18 @@ $(BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+$(TOP)/views/btb_top.views.sdc: constraints/btb_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# the top's abstract and timing views, one corner a session, for the chip's integration
+$(TOP)/views.stamp: flow/handoff.tcl $(TOP)/views/btb_top.views.sdc $(TOP)/final.odb $(btb_top_SHARED) FORCE
+	$(stamp)
+$(TOP)/views/btb_top.lef: $(TOP)/views.stamp
+	$(call stage,btb_top,11_views_slow,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=slow VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
+	$(call stage,btb_top,11_views_typical,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=typical VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
+	$(call stage,btb_top,11_views_fast,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=fast VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
+
 # hand-off: database, GDS, abstract, timing views, netlist, parasitics and constraints
 $(BANK)/handoff/btb_bank.gds: $(BANK)/final.gds $(BANK)/views/btb_bank.lef
 	@mkdir -p $(@D)
@@ -101,10 +113,11 @@ $(BANK)/handoff/btb_bank.gds: $(BANK)/final.gds $(BANK)/views/btb_bank.lef
 	cp $(BANK)/views/btb_bank.lef constraints/btb_bank.func.sdc constraints/btb_bank.shift.sdc $(@D)/
 	cp $< $@
 
-$(TOP)/handoff/btb_top.gds: $(TOP)/final.gds
+$(TOP)/handoff/btb_top.gds: $(TOP)/final.gds $(TOP)/views/btb_top.lef
 	@mkdir -p $(@D)
 	cp $(TOP)/final.odb $(@D)/btb_top.odb
 	cp $(TOP)/final.v $(@D)/btb_top.v
-	for corner in slow typical fast; do cp $(TOP)/final_$$corner.spef $(@D)/btb_top_$$corner.spef; done
-	cp constraints/btb_top.func.sdc constraints/btb_top.shift.sdc $(@D)/
+	for corner in slow typical fast; do cp $(TOP)/final_$$corner.spef $(@D)/btb_top_$$corner.spef; \
+	  cp $(TOP)/views/btb_top_$$corner.lib $(@D)/; done
+	cp $(TOP)/views/btb_top.lef constraints/btb_top.func.sdc constraints/btb_top.shift.sdc $(@D)/
 	cp $< $@

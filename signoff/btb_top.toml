@@ -67,116 +67,116 @@ reason = "scan flops replace the plain flops and the chains are stitched after g
 # top's grid). Each bank draws the power of its own sign-off run, macros included.
 [power]
 sources.VDD = [
-  ["M9", 10.360, 27.151],
-  ["M9", 10.360, 77.151],
-  ["M9", 10.360, 127.151],
-  ["M9", 10.360, 177.151],
-  ["M9", 10.360, 227.151],
-  ["M9", 35.360, 27.151],
-  ["M9", 35.360, 77.151],
-  ["M9", 35.360, 127.151],
-  ["M9", 35.360, 177.151],
-  ["M9", 35.360, 227.151],
-  ["M9", 60.360, 27.151],
-  ["M9", 60.360, 77.151],
-  ["M9", 60.360, 127.151],
-  ["M9", 60.360, 177.151],
-  ["M9", 60.360, 227.151],
-  ["M9", 85.360, 27.151],
-  ["M9", 85.360, 77.151],
-  ["M9", 85.360, 127.151],
-  ["M9", 85.360, 177.151],
-  ["M9", 85.360, 227.151],
-  ["M9", 110.360, 27.151],
-  ["M9", 110.360, 77.151],
-  ["M9", 110.360, 127.151],
-  ["M9", 110.360, 177.151],
-  ["M9", 110.360, 227.151],
-  ["M9", 135.360, 27.151],
-  ["M9", 135.360, 77.151],
-  ["M9", 135.360, 127.151],
-  ["M9", 135.360, 177.151],
-  ["M9", 135.360, 227.151],
-  ["M9", 160.360, 27.151],
-  ["M9", 160.360, 77.151],
-  ["M9", 160.360, 127.151],
-  ["M9", 160.360, 177.151],
-  ["M9", 160.360, 227.151],
-  ["M9", 185.360, 27.151],
-  ["M9", 185.360, 77.151],
-  ["M9", 185.360, 127.151],
-  ["M9", 185.360, 177.151],
-  ["M9", 185.360, 227.151],
-  ["M9", 210.360, 27.151],
-  ["M9", 210.360, 77.151],
-  ["M9", 210.360, 127.151],
-  ["M9", 210.360, 177.151],
-  ["M9", 210.360, 227.151],
-  ["M9", 235.360, 27.151],
-  ["M9", 235.360, 77.151],
-  ["M9", 235.360, 127.151],
-  ["M9", 235.360, 177.151],
-  ["M9", 235.360, 227.151],
-  ["M9", 260.360, 27.151],
-  ["M9", 260.360, 77.151],
-  ["M9", 260.360, 127.151],
-  ["M9", 260.360, 177.151],
-  ["M9", 260.360, 227.151],
-  ["M9", 285.360, 27.151],
-  ["M9", 285.360, 77.151],
-  ["M9", 285.360, 127.151],
-  ["M9", 285.360, 177.151],
-  ["M9", 285.360, 227.151],
-  ["M9", 310.360, 27.151],
-  ["M9", 310.360, 77.151],
-  ["M9", 310.360, 127.151],
-  ["M9", 310.360, 177.151],
-  ["M9", 310.360, 227.151],
-  ["M9", 335.360, 27.151],
-  ["M9", 335.360, 77.151],
-  ["M9", 335.360, 127.151],
-  ["M9", 335.360, 177.151],
-  ["M9", 335.360, 227.151],
-  ["M9", 360.360, 27.151],
-  ["M9", 360.360, 77.151],
-  ["M9", 360.360, 127.151],
-  ["M9", 360.360, 177.151],
-  ["M9", 360.360, 227.151],
-  ["M9", 385.360, 27.151],
-  ["M9", 385.360, 77.151],
-  ["M9", 385.360, 127.151],
-  ["M9", 385.360, 177.151],
-  ["M9", 385.360, 227.151],
-  ["M9", 410.360, 27.151],
-  ["M9", 410.360, 77.151],
-  ["M9", 410.360, 127.151],
-  ["M9", 410.360, 177.151],
-  ["M9", 410.360, 227.151],
-  ["M9", 435.360, 27.151],
-  ["M9", 435.360, 77.151],
-  ["M9", 435.360, 127.151],
-  ["M9", 435.360, 177.151],
-  ["M9", 435.360, 227.151],
-  ["M9", 460.360, 27.151],
-  ["M9", 460.360, 77.151],
-  ["M9", 460.360, 127.151],
-  ["M9", 460.360, 177.151],
-  ["M9", 460.360, 227.151],
-  ["M9", 485.360, 27.151],
-  ["M9", 485.360, 77.151],
-  ["M9", 485.360, 127.151],
-  ["M9", 485.360, 177.151],
-  ["M9", 485.360, 227.151],
-  ["M9", 510.360, 27.151],
-  ["M9", 510.360, 77.151],
-  ["M9", 510.360, 127.151],
-  ["M9", 510.360, 177.151],
-  ["M9", 510.360, 227.151],
-  ["M9", 535.360, 27.151],
-  ["M9", 535.360, 77.151],
-  ["M9", 535.360, 127.151],
-  ["M9", 535.360, 177.151],
-  ["M9", 535.360, 227.151],
+  ["M9", 11.160, 27.151],
+  ["M9", 11.160, 77.151],
+  ["M9", 11.160, 127.151],
+  ["M9", 11.160, 177.151],
+  ["M9", 11.160, 227.151],
+  ["M9", 36.160, 27.151],
+  ["M9", 36.160, 77.151],
+  ["M9", 36.160, 127.151],
+  ["M9", 36.160, 177.151],
+  ["M9", 36.160, 227.151],
+  ["M9", 61.160, 27.151],
+  ["M9", 61.160, 77.151],
+  ["M9", 61.160, 127.151],
+  ["M9", 61.160, 177.151],
+  ["M9", 61.160, 227.151],
+  ["M9", 86.160, 27.151],
+  ["M9", 86.160, 77.151],
+  ["M9", 86.160, 127.151],
+  ["M9", 86.160, 177.151],
+  ["M9", 86.160, 227.151],
+  ["M9", 111.160, 27.151],
+  ["M9", 111.160, 77.151],
+  ["M9", 111.160, 127.151],
+  ["M9", 111.160, 177.151],
+  ["M9", 111.160, 227.151],
+  ["M9", 136.160, 27.151],
+  ["M9", 136.160, 77.151],
+  ["M9", 136.160, 127.151],
+  ["M9", 136.160, 177.151],
+  ["M9", 136.160, 227.151],
+  ["M9", 161.160, 27.151],
+  ["M9", 161.160, 77.151],
+  ["M9", 161.160, 127.151],
+  ["M9", 161.160, 177.151],
+  ["M9", 161.160, 227.151],
+  ["M9", 186.160, 27.151],
+  ["M9", 186.160, 77.151],
+  ["M9", 186.160, 127.151],
+  ["M9", 186.160, 177.151],
+  ["M9", 186.160, 227.151],
+  ["M9", 211.160, 27.151],
+  ["M9", 211.160, 77.151],
+  ["M9", 211.160, 127.151],
+  ["M9", 211.160, 177.151],
+  ["M9", 211.160, 227.151],
+  ["M9", 236.160, 27.151],
+  ["M9", 236.160, 77.151],
+  ["M9", 236.160, 127.151],
+  ["M9", 236.160, 177.151],
+  ["M9", 236.160, 227.151],
+  ["M9", 261.160, 27.151],
+  ["M9", 261.160, 77.151],
+  ["M9", 261.160, 127.151],
+  ["M9", 261.160, 177.151],
+  ["M9", 261.160, 227.151],
+  ["M9", 286.160, 27.151],
+  ["M9", 286.160, 77.151],
+  ["M9", 286.160, 127.151],
+  ["M9", 286.160, 177.151],
+  ["M9", 286.160, 227.151],
+  ["M9", 311.160, 27.151],
+  ["M9", 311.160, 77.151],
+  ["M9", 311.160, 127.151],
+  ["M9", 311.160, 177.151],
+  ["M9", 311.160, 227.151],
+  ["M9", 336.160, 27.151],
+  ["M9", 336.160, 77.151],
+  ["M9", 336.160, 127.151],
+  ["M9", 336.160, 177.151],
+  ["M9", 336.160, 227.151],
+  ["M9", 361.160, 27.151],
+  ["M9", 361.160, 77.151],
+  ["M9", 361.160, 127.151],
+  ["M9", 361.160, 177.151],
+  ["M9", 361.160, 227.151],
+  ["M9", 386.160, 27.151],
+  ["M9", 386.160, 77.151],
+  ["M9", 386.160, 127.151],
+  ["M9", 386.160, 177.151],
+  ["M9", 386.160, 227.151],
+  ["M9", 411.160, 27.151],
+  ["M9", 411.160, 77.151],
+  ["M9", 411.160, 127.151],
+  ["M9", 411.160, 177.151],
+  ["M9", 411.160, 227.151],
+  ["M9", 436.160, 27.151],
+  ["M9", 436.160, 77.151],
+  ["M9", 436.160, 127.151],
+  ["M9", 436.160, 177.151],
+  ["M9", 436.160, 227.151],
+  ["M9", 461.160, 27.151],
+  ["M9", 461.160, 77.151],
+  ["M9", 461.160, 127.151],
+  ["M9", 461.160, 177.151],
+  ["M9", 461.160, 227.151],
+  ["M9", 486.160, 27.151],
+  ["M9", 486.160, 77.151],
+  ["M9", 486.160, 127.151],
+  ["M9", 486.160, 177.151],
+  ["M9", 486.160, 227.151],
+  ["M9", 511.160, 27.151],
+  ["M9", 511.160, 77.151],
+  ["M9", 511.160, 127.151],
+  ["M9", 511.160, 177.151],
+  ["M9", 511.160, 227.151],
+  ["M9", 536.160, 27.151],
+  ["M9", 536.160, 77.151],
+  ["M9", 536.160, 127.151],
+  ["M9", 536.160, 177.151],
+  ["M9", 536.160, 227.151]
 ]
 sources.VSS = [
   ["M9", 7.160, 27.151],
@@ -288,5 +288,5 @@ sources.VSS = [
   ["M9", 532.160, 77.151],
   ["M9", 532.160, 127.151],
   ["M9", 532.160, 177.151],
-  ["M9", 532.160, 227.151],
+  ["M9", 532.160, 227.151]
 ]

@@ -42,5 +42,15 @@ set pin_sides {
 # the lookup pipeline's edge-4 registers meet the banks' late responses in the merge and the
 # indirect table's address, so they are held east of the bank block during global placement
 set east_registers {u_lookup_in.slot_*}
+
+# the floorplan's columns and bands for the top's own logic, as placement regions: left
+# free, the timing-driven placer drew the context table, walker control and update input
+# towards the indirect table in the east column, and the die-crossing wires then missed setup
+set placement_regions {
+  west {u_lookup_in.g_capture* u_lookup_in.req_* u_context.* u_walker_ctl.*}
+  south {u_update_in.*}
+  north {u_cfg_port.* u_regs.*}
+}
+
 set placement_density 0.70
 set hold_margin 6
