@@ -494,8 +494,8 @@ The north band holds the register port and the test ports, and the south band
 the update and context inputs with ``clk`` and ``rst_n``.
 
 The timing-driven placer does not keep this order by itself: left free, it
-drew the context table, the walker control and the update input towards the
-indirect table in the east column (run 11).
+drew the update input and the configuration registers towards the indirect
+table in the east column (run 11).
 Their registers are therefore held in placement regions through global
 placement only.
 
@@ -506,9 +506,6 @@ placement only.
    * - region
      - box
      - registers
-   * - west
-     - the west column, full height
-     - lookup captures and request context, context table, walker control
    * - north
      - the north band above the bank block
      - register port and configuration registers
@@ -518,6 +515,10 @@ placement only.
 
 The regions are removed before legalisation, because the legaliser keeps
 every other cell out of a region and the rest of the core cannot take them.
+The west column is not held.
+A west region for the lookup captures, context table and walker control
+drew every eastward net into the mouth of the middle channel, and global
+routing then overflowed over the west banks (run 12).
 The lookup pipeline's edge-4 registers are held east of the bank block in the
 same way.
 

@@ -130,6 +130,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - n/a
      - 15,917 placed / 52.43%
+   * - 12 regions, new grid
+     - with record 12
+     - btb_top
+     - global route
+     - not reached (west, north and south regions); -90.2 (no region)
+     - -3,476.6 (no region)
+     - +11.7 (no region)
+     - 228,712 (regions, two extra iterations); 0 (no region)
+     - n/a
+     - 52.42% (no region)
 
 Records of the runs that decided something follow.
 
@@ -143,3 +153,4 @@ Records of the runs that decided something follow.
    09-top-first-route
    10-bank-clock-eco
    11-top-balanced-global-route
+   12-top-regions-and-grid

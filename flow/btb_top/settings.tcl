@@ -43,11 +43,12 @@ set pin_sides {
 # indirect table's address, so they are held east of the bank block during global placement
 set east_registers {u_lookup_in.slot_*}
 
-# the floorplan's columns and bands for the top's own logic, as placement regions: left
-# free, the timing-driven placer drew the context table, walker control and update input
-# towards the indirect table in the east column, and the die-crossing wires then missed setup
+# the floorplan's bands for the top's own logic, as placement regions: left free, the
+# timing-driven placer drew the update input and the configuration registers towards the
+# indirect table in the east column. The west column is left free, because holding the
+# context table, walker control and lookup captures there crowded every eastward net into
+# the mouth of the middle channel (run 12).
 set placement_regions {
-  west {u_lookup_in.g_capture* u_lookup_in.req_* u_context.* u_walker_ctl.*}
   south {u_update_in.*}
   north {u_cfg_port.* u_regs.*}
 }
