@@ -9,6 +9,8 @@ btb_top_LEFS := $(KIT_LEFS) $(BANK)/views/btb_bank.lef
 btb_top_GDS := $(KIT_GDS) $(BANK)/final.gds
 btb_bank_CLOCK := 7_cts
 btb_top_CLOCK := 7_balance
+btb_bank_CLOCK_ECO := flow/clock_eco.tcl
+btb_top_CLOCK_ECO := flow/btb_top/clock_eco.tcl flow/clock_eco.tcl
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
 
@@ -32,10 +34,10 @@ $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/route.sta
 	$$(call stage,$(1),9_route,flow/route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
 # clock nets whose driver stands far from its registers, buffered on the routed database
-$$($(1)_DIR)/clock_eco.stamp: flow/clock_eco.tcl flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+$$($(1)_DIR)/clock_eco.stamp: $$($(1)_CLOCK_ECO) flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
 $$($(1)_DIR)/9_clock_eco.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/clock_eco.stamp
-	$$(call stage,$(1),9_clock_eco,flow/clock_eco.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+	$$(call stage,$(1),9_clock_eco,$$(firstword $$($(1)_CLOCK_ECO)),DATABASE=$$< DATABASE_OUT=$$@)
 
 # fill, final database, DEF, netlist and parasitics
 $$($(1)_DIR)/finish.stamp: flow/finish.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
