@@ -140,6 +140,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 228,712 (regions, two extra iterations); 0 (no region)
      - n/a
      - 52.42% (no region)
+   * - 13 bands held, new grid
+     - ad98263
+     - btb_top
+     - detailed route (clock ECO running)
+     - -14.7
+     - -18.3
+     - -4.5 (SS -6.9)
+     - 0
+     - 0
+     - 52.55% at global route
 
 Records of the runs that decided something follow.
 
@@ -154,3 +164,4 @@ Records of the runs that decided something follow.
    10-bank-clock-eco
    11-top-balanced-global-route
    12-top-regions-and-grid
+   13-top-bands-route

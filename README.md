@@ -14,30 +14,34 @@ register port on its own asynchronous clock.
 
 ![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the routed top (run 09, supply nets hidden): the 2 by 2 bank
-block with 10.8 um channels, the clock trunk and the lookup bundle along the
-middle channel, and the merge, indirect table and output logic in the east
-column. Note that the placer put nearly all of the top's logic in the east
-column rather than the west one that the plan assigns to the input
-registers, context table and walker; this is open. The routed bank of run 10 is in
+The picture is the routed top of run 09 (supply nets hidden): the 2 by 2
+bank block with 10.8 um channels, the clock trunk and the lookup bundle along
+the middle channel, and the merge, indirect table and output logic in the
+east column. In that run the placer put nearly all of the top's logic in the
+east column. Run 13 holds the update input in the south band and the
+register port in the north band; the context table and walker control still
+sit in the east column, which is open. The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
 **Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10:
-setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean). `btb_top`,
-in its first routed run (run 09), passes DRC, LVS, routing, the grid,
-constraints, crossings and port skew, and misses setup by 81 ps, hold by
-30 ps, slew and capacitance on nets that cross the die, clock-pin slew on 8
-of 3,707 registers and the 2% IR-drop share (3.58%). Figures come from the
-runs named in the table; `runs/index.rst` gives the commit of each (the bank
-of run 10 from f8c10cf, the top of run 09 from 84a691f on the bank views of
-run 07).
+setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean). The last
+full sign-off of `btb_top` is run 09, which passes DRC, LVS, routing, the
+grid, constraints, crossings and port skew, and misses setup by 81 ps, hold
+by 30 ps, slew and capacitance on nets that cross the die, clock-pin slew on
+8 of 3,707 registers and the 2% IR-drop share (3.58%). Run 13 rebuilds the
+top with its bands held in placement regions and a grid sized for the banks'
+current (1.22% on the power-grid database). It routes with no overflow and no
+violation, at setup -14.7 ps and hold -6.9 ps before its clock ECO stage; its
+sign-off has not run. Figures come from the runs named in the table;
+`runs/index.rst` gives the commit of each (the bank of run 10 from f8c10cf,
+the top of run 09 from 84a691f, run 13 from ad98263).
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off -81.2 ps (13 endpoints, into the banks' inputs) | runs 10, 09 |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off -29.8 ps (SS), -11.4 ps (FF) | runs 10, 09 |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off -81.2 ps (run 09), -14.7 ps after detailed routing in run 13 (flow's extraction, not sign-off) | runs 10, 09, 13 |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off -29.8 ps (SS), -11.4 ps (FF) in run 09, -6.9 ps (SS) after detailed routing in run 13, before its clock ECO | runs 10, 09, 13 |
 | register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 09 and its rerun of crossings |
 | scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: sign-off `slack` shift mode passes setup, hold as in func; scan shift simulation passes every chain of both routed levels | runs 10, 09 |
 | lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 09, 10 |
@@ -46,9 +50,10 @@ run 07).
 | utilization | 54% bank, 52% top at the start | 54.07% and 52.17% after placement (56.9% and 52.5% at the end) | runs 07, 09, 10 |
 | channels between partitions | at most 12 um | 10.8 um | run 09 |
 | routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 09 |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 3.58% VDD and 3.16% VSS with each bank at its own 28.58 mW (fails) | runs 10, 09 |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 3.58% VDD and 3.16% VSS with each bank at its own 28.58 mW (fails, run 09); the new grid gives 1.22% on the power-grid database with the macros' power only (not sign-off) | runs 10, 09, 12 |
 | DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 09 |
 | clock tree | ASAP7: clock-pin slew at most 60 ps at TT | bank 53.4 ps, skew 83 ps, port skew 29 ps; top 96.7 ps on 8 registers (fails), port skew passes | runs 10, 09 |
+| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 09): insertion 556.1 ps SS and 359.8 ps FF, spread 59.9 and 40.6 ps (update input widest) | `make port-clock`, this session |
 | flat timing | own script, both levels' final netlists and parasitics | setup -220.3 ps and hold -95.4 ps at SS; banks' registers clocked 79 to 107 ps before the top's | runs 07 and 09 databases |
 | power | -- | bank 28.58 mW, top 132.0 mW (banks included), workload activity | runs 10, 09 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
@@ -78,30 +83,29 @@ scan shift simulation of every chain (bank 4 chains of 812 and 813 flops, top
 the floorplan and scan check, which fails on a planted fault of each class
 (utilization, channel, pin side, orientation, SLVT share, routing layer);
 the flat timing script, which fails on missing or mismatched inputs and has
-run on the final databases; both
+run on the final databases; the port-register clock script
+(`scripts/port_clock.tcl`), which measures insertion and spread at each
+interface's registers and fails when given another level's parasitics; both
 levels synthesized, placed, clock-tree built, routed, filled and streamed to
-GDS by `make`; the bank's views per corner, one session each; the bank's
+GDS by `make`; the views of both levels per corner, one session each (the
+top's are in `make handoff-top` from run 13 on); the bank's
 sign-off (SIGNOFF PASS, run 10).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's timing: setup -81.2 ps and hold -29.8 ps in sign-off. The cause
-  found is the clock balance: once legalised, the top's registers were
-  clocked up to 160 ps after the banks' registers (flat timing shows 79 to
-  107 ps). The stage `flow/btb_top/clock_balance.tcl`, which delays each
-  bank's branch, took the top's global-route setup miss from -115.2 ps to
-  -68.7 ps (run 11, not routed further); the remaining misses run from the
-  update input, placed east, into the west banks.
-- The top's placement puts its west-column logic in the east column, so the
-  lookup inputs and the requests to the west banks cross the die. This
-  causes the slew and capacitance misses and the hold misses at the lookup
-  captures.
-- The top's IR drop, 3.58% against its 2% share, over the north banks.
-- The top's clock-pin slew on 8 registers; the clock ECO stage that closed
-  the bank's is in `make` for the top too.
-- The top of run 09 was built on the bank views of run 07; the bank's views
-  have since changed with its clock ECO (insertion 222.9 to 229.9 ps), so
-  `make` rebuilds the top from its clock tree.
+- The top's sign-off on run 13. Run 13 is routed (no overflow, no routing
+  violation) at setup -14.7 ps on two endpoints (the dead mask into
+  `u_bank0`) and hold -6.9 ps, before its clock ECO stage; sign-off figures
+  for timing, slew, capacitance, clock-pin slew and IR drop are still those of
+  run 09 (setup -81.2 ps, hold -29.8 ps, 93 slew and 9 capacitance misses,
+  clock-pin slew 96.7 ps on 8 registers, IR 3.58%).
+- The top's `levels` item, which in run 09 read the bank's earlier failing
+  report.
+- The context table and walker control sit in the east column, against the
+  plan's west column. A west-column region (run 12) overflowed global
+  routing over the west banks, so only the north and south bands are held.
+- Flat timing and port-register clock figures of the top are from run 09's
+  databases until run 13 is finished.
 - The ECO revision is not built.
 
 Two bank mutants survive, and neither can change a value at the ports: a
@@ -121,17 +125,18 @@ Icarus and KLayout.
   and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
   and scan check with its planted fault.
-- Both levels to GDS and views: `make handoff-bank handoff-top` (the top is
-  built on the routed bank's views; stages rerun when the content of their
-  inputs changes).
+- Both levels to GDS and views: `make handoff-bank handoff-top` (database,
+  GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level; the
+  top is built on the routed bank's views; stages rerun when the content of
+  their inputs changes).
 - Sign-off of a level: `signoff run signoff/btb_bank.toml` and
   `signoff run signoff/btb_top.toml`.
 - Everything from a clean checkout, sign-off and the project's own checks:
   `make signoff` (hours; not in CI).
-- Own checks: `make flat-timing`, `make scan-sim-bank scan-sim-top`
-  (`SCAN_STAGE=final` for the routed databases), `make check-floorplan-bank`,
-  `make check-floorplan-fails`, `make xcheck xcheck-fails`,
-  `make scan-sim-fails`.
+- Own checks: `make flat-timing`, `make port-clock port-clock-fails`,
+  `make scan-sim-bank scan-sim-top` (`SCAN_STAGE=final` for the routed
+  databases), `make check-floorplan-bank`, `make check-floorplan-fails`,
+  `make xcheck xcheck-fails`, `make scan-sim-fails`.
 
 Make `build/` a link to a scratch folder before building; nothing in it is
 committed.
