@@ -15,7 +15,9 @@ proc detailed_route {args} {
     set block [ord::get_db_block]
     set cleared 0
     foreach {line pin} $pins {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
       if {$inst eq "NULL"} { error "no cell for $pin" }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
