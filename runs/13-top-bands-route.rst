@@ -50,3 +50,16 @@ The clock ECO stage then stopped in its detailed route::
 Both pins sit next to hold buffers that the stage had just placed, on nets
 that it had not changed. The top's stage now clears the wires of the named
 cells' nets and routes again (``flow/btb_top/clock_eco.tcl``).
+
+The first run of that wrapper read the two pins from the stage's log but
+stopped again, after the same 35 minutes, with ``no cell for
+u_context.g_entry\[13\].pair\[27\]$_DFF_P_/SI``: the database keeps the
+escapes that the router prints. The cell is now looked up by the printed name
+first (213a82b), and the stage was started again.
+
+The top's views were written by ``flow/handoff.tcl`` by hand from run 09's
+final database, one session for the fast corner and one for the slow corner
+(35 s each), to try the new ``make handoff-top`` rule: the slow session wrote
+``btb_top.lef`` (548.64 by 276.48 um) and each wrote its Liberty view and
+insertion delay (502.0 ps at the slow corner). Run 13's views and its
+sign-off were not reached in this session.

@@ -34,7 +34,7 @@ current (1.22% on the power-grid database). It routes with no overflow and no
 violation, at setup -14.7 ps and hold -6.9 ps before its clock ECO stage; its
 sign-off has not run. Figures come from the runs named in the table;
 `runs/index.rst` gives the commit of each (the bank of run 10 from f8c10cf,
-the top of run 09 from 84a691f, run 13 from ad98263).
+the top of run 09 from 84a691f, run 13 from ad98263 and 213a82b).
 
 ## Targets and measured results
 
