@@ -53,7 +53,7 @@ the top of run 09 from 84a691f, run 13 from ad98263 and 213a82b).
 | static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 3.58% VDD and 3.16% VSS with each bank at its own 28.58 mW (fails, run 09); the new grid gives 1.22% on the power-grid database with the macros' power only (not sign-off) | runs 10, 09, 12 |
 | DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 09 |
 | clock tree | ASAP7: clock-pin slew at most 60 ps at TT | bank 53.4 ps, skew 83 ps, port skew 29 ps; top 96.7 ps on 8 registers (fails), port skew passes | runs 10, 09 |
-| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 09): insertion 556.1 ps SS and 359.8 ps FF, spread 59.9 and 40.6 ps (update input widest) | `make port-clock`, this session |
+| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 09): insertion 556.1 ps SS and 359.8 ps FF, spread 59.9 and 40.6 ps (update input widest) | `make port-clock` on the databases of runs 10 and 09 |
 | flat timing | own script, both levels' final netlists and parasitics | setup -220.3 ps and hold -95.4 ps at SS; banks' registers clocked 79 to 107 ps before the top's | runs 07 and 09 databases |
 | power | -- | bank 28.58 mW, top 132.0 mW (banks included), workload activity | runs 10, 09 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
