@@ -55,7 +55,9 @@ The first run of that wrapper read the two pins from the stage's log but
 stopped again, after the same 35 minutes, with ``no cell for
 u_context.g_entry\[13\].pair\[27\]$_DFF_P_/SI``: the database keeps the
 escapes that the router prints. The cell is now looked up by the printed name
-first (213a82b), and the stage was started again.
+first (213a82b), and the stage was started again. It stopped on the same two
+pins after the same time, cleared the six signal nets of their cells and
+began a second route, which was still running when this record was written.
 
 The top's views were written by ``flow/handoff.tcl`` by hand from run 09's
 final database, one session for the fast corner and one for the slow corner
