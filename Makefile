@@ -156,11 +156,11 @@ $(TOP)/5_global_place.odb: $(TOP)/4_scan.odb $(TOP)/global_place.stamp
 	$(call stage,btb_top,5_global_place,flow/global_place.tcl)
 	$(call stage,btb_top,5_regions,flow/btb_top/regions.tcl,DATABASE=$@ REGIONS=release)
 
-$(TOP)/place.stamp: flow/place.tcl flow/report.tcl constraints/btb_top.func.sdc constraints/btb_top.shift.sdc \
-  $(TOP_SHARED) FORCE
+$(TOP)/place.stamp: flow/btb_top/place.tcl flow/btb_top/repair.tcl flow/report.tcl constraints/btb_top.func.sdc \
+  constraints/btb_top.shift.sdc $(TOP_SHARED) FORCE
 	$(stamp)
 $(TOP)/6_place.odb: $(TOP)/5_global_place.odb $(TOP)/place.stamp
-	$(call stage,btb_top,6_place,flow/place.tcl)
+	$(call stage,btb_top,6_place,flow/btb_top/place.tcl)
 	$(call stage,btb_top,6_report_func,flow/report.tcl,MODE=func)
 	$(call stage,btb_top,6_report_shift,flow/report.tcl,MODE=shift)
 

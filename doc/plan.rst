@@ -599,6 +599,16 @@ channel and the two bands offer 56 um.
 The bands are set by the outline rather than by this count, and the margin
 leaves room for the repeaters and for the bands' own logic.
 
+Nets of the top are buffered by length as well as by slew and capacitance,
+at placement and again on the global routes, whose detours round the banks
+are longer than placement's estimate.
+On the platform's signal wire (32.3 ohm/um and 0.173 fF/um, between M4 and
+M6) a ``BUFx4`` at SS into 120 um has an Elmore delay of about 58 ps and a
+slew of about 150 ps, half the 320 ps limit, so 120 um is the longest
+unbuffered wire.
+Without that limit the dead mask into ``u_bank0`` and ``u_bank2`` ran 420 um
+from one ``BUFx3`` and reached the pins with 1,392 ps of slew (run 13).
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -656,9 +666,28 @@ A bank's registers are clocked later than its pin by the insertion delay of
 the bank's own tree, which is read from the bank's slow timing view (about
 300 ps).
 The top's register tree is built from the same root and is then delayed a
-buffer at a time until its mean arrival is no earlier than the banks'
-registers', so that the registers on the two sides of every crossing see
-nearly the same mean arrival, which the port budgets assume.
+buffer at a time while its mean arrival is earlier than the banks' registers'
+by more than half the last step, so that the registers on the two sides of
+every crossing see nearly the same mean arrival, which the port budgets
+assume.
+Only the trunk is common to the launch and capture clocks of a crossing, so
+every picosecond added below the root on either side is clock path that the
+5% OCV counts twice without a reconvergence credit.
+In run 13 a delay of 80 ps was taken for a gap of 30 ps and then matched by
+125 ps of delay on each bank's branch, which left about 450 ps uncommon on
+each side (about 45 ps of OCV on a top-to-bank path).
+The half-step rule keeps each side near its own tree's depth, about 290 ps
+from the root (the bank's pin buffer and its 263 ps insertion against the
+register tree's depth).
+
+The trees are built to the 60 ps clock-pin slew at the tree stage.
+Where the builder's branch buffer drives a group of registers behind a clock
+gate directly and stands more than 10 um from the group's centre, a leaf
+buffer (``BUFx8``) is placed at that centre before legalisation.
+At 10 um of M5 the leaf's wire adds under 2 fF, so the leaf's slew is its
+own, about 20 ps for a dozen registers at SS.
+The stage after detailed routing that buffers such nets stays for what
+routing leaves, and its count is recorded with each run.
 In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one
 tree, and each SRAM is clocked about 60 ps ahead of the registers' mean where
@@ -669,6 +698,14 @@ In a bank the clock enters on the north edge, close to the macros' clock pins
 at the north end of their pin edges.
 Clock gates are instantiated through the clock-gate wrapper on an ASAP7
 ``ICG`` cell, with its ``SE`` pin on ``test_mode``.
+The lookup captures' hold counts from the mean arrival at those captures with
+a minimum input delay of 0 ps, so a capture clocked later than that mean needs
+as much delay in front of it.
+Placement sees ideal clocks, so the lookup inputs are repaired there once
+with the routed spread of their captures' clock as margin (60 ps, from the
+59.9 ps measured at SS on run 09), and the later stages repair hold with
+the propagated tree.
+
 Registers that load on a port's valid (the lookup, update and context-switch
 captures) use a load enable rather than a clock gate, because a gate is
 clocked about 265 ps ahead of the registers that the port budgets count from,

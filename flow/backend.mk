@@ -9,24 +9,29 @@ btb_top_LEFS := $(KIT_LEFS) $(BANK)/views/btb_bank.lef
 btb_top_GDS := $(KIT_GDS) $(BANK)/final.gds
 btb_bank_CLOCK := 7_cts
 btb_top_CLOCK := 7_balance
+btb_bank_CTS := flow/cts.tcl
+btb_top_CTS := flow/btb_top/cts.tcl
+btb_bank_GLOBAL_ROUTE := flow/global_route.tcl
+btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
 btb_top_CLOCK_ECO := flow/btb_top/clock_eco.tcl flow/clock_eco.tcl
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
 
-# stages from the placed database to GDS, the same scripts at both levels
+# stages from the placed database to GDS; the top has its own tree, global-route and clock ECO
+# scripts, the bank the shared ones
 define backend
 $(1)_DIR := build/$(1)
 
-$$($(1)_DIR)/cts.stamp: flow/cts.tcl flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+$$($(1)_DIR)/cts.stamp: $$($(1)_CTS) flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/6_place.odb $$($(1)_DIR)/cts.stamp
-	$$(call stage,$(1),7_cts,flow/cts.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+	$$(call stage,$(1),7_cts,$$(firstword $$($(1)_CTS)),DATABASE=$$< DATABASE_OUT=$$@)
 
-$$($(1)_DIR)/global_route.stamp: flow/global_route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+$$($(1)_DIR)/global_route.stamp: $$($(1)_GLOBAL_ROUTE) constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
 $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/$$($(1)_CLOCK).odb $$($(1)_DIR)/global_route.stamp
-	$$(call stage,$(1),8_global_route,flow/global_route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
+	$$(call stage,$(1),8_global_route,$$(firstword $$($(1)_GLOBAL_ROUTE)),DATABASE=$$< DATABASE_OUT=$$@)
 
 $$($(1)_DIR)/route.stamp: flow/route.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
