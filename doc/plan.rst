@@ -486,10 +486,44 @@ channel.
 At 2:1 the core is about 505 um wide and 252 um tall.
 With the bank block in the middle, the west and east columns are each about
 90 um wide and the north and south bands about 22 um tall.
-The west column holds the input registers, steering, context table, dead mask
-and walker control.
+The west column holds the lookup captures and steering.
 The east column holds the response registers, merge, indirect macros and
-output registers.
+output registers, with the context table, dead mask and walker control.
+
+The context table and walker control were planned in the west column, where
+the lookup captures read the current tag and the west banks take the sweep
+and dead masks.
+Their own logic is small (1,400 cells of the top's 17,000), but it feeds the
+merge, the indirect table's walker and the east banks as well, and every
+candidate that held it away from the east column crowded a channel that the
+eastward nets already use.
+The candidates were judged at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - context table and walker control
+     - overflow
+     - wire length (um)
+     - setup at SS after repair
+   * - west column, with the lookup captures (run 12)
+     - 228,712 after two extra iterations
+     - 769,363
+     - not reached
+   * - south band, with the update input (run 14 trial)
+     - still in extra iterations at 25 of 50, stopped
+     - not reached
+     - not reached
+   * - east column, placed freely (run 14 trial)
+     - none
+     - 414,880
+     - -5.6 ps
+
+The east column is therefore kept.
+The nets that it costs, the dead and sweep masks to the west banks' pins
+about 420 um away, are quasi-static for a cycle and are buffered by length
+(see "Eastward nets"), which leaves them about 200 ps of a 1,141 ps stage.
 The north band holds the register port and the test ports, and the south band
 the update and context inputs with ``clk`` and ``rst_n``.
 
@@ -519,6 +553,8 @@ The west column is not held.
 A west region for the lookup captures, context table and walker control
 drew every eastward net into the mouth of the middle channel, and global
 routing then overflowed over the west banks (run 12).
+A south region for the context table and walker control with the update
+input overflowed the south band in the same way (run 14's trial).
 The lookup pipeline's edge-4 registers are held east of the bank block in the
 same way.
 

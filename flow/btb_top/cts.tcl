@@ -154,9 +154,10 @@ foreach iterm $sram_pins {
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_$suffix -net_name clknet_$suffix
   set buffer [[[net_driver [$iterm getNet]] getInst] getName]
   estimate_parasitics -placement
-  # a tap higher up the tree is farther away, and its wire can cost more than the levels it
-  # saves: the east sram taken from the root net got 431 ps of slew at its buffer (run 14's
-  # first trial), so the climb stops where the latency stops falling
+  # a tap higher up the tree is farther away: the east sram taken from the register tree's
+  # root net got 379 ps of slew at its buffer's input (431 ps at global route, run 14's
+  # trial), so the climb stops where the latency stops falling or the slew there passes the
+  # clock's 60 ps at TT, taken as 75 ps at SS
   set latency [get_property [get_pins $pin] arrival_max_rise]
   while {$latency > $target} {
     set upper [[[[net_driver $tap] getInst] findITerm A] getNet]
@@ -165,7 +166,7 @@ foreach iterm $sram_pins {
     connect_pin [$upper getName] $buffer/A
     estimate_parasitics -placement
     set higher [get_property [get_pins $pin] arrival_max_rise]
-    if {$higher >= $latency} {
+    if {$higher >= $latency || [get_property [get_pins $buffer/A] slew_max] > 75.0} {
       disconnect_pin [$upper getName] $buffer/A
       connect_pin [$tap getName] $buffer/A
       estimate_parasitics -placement
