@@ -151,7 +151,7 @@ wire.
        (see "Port budgets")
    * - 2
      - top register, steering, crossing, bank input register
-     - 764 ps on the top's side and 412 ps in the bank
+     - 764 ps on the top's side and 377 ps in the bank
    * - 3
      - bank input register, grant, three-way address mux, macro pins
      - 1,071 ps to the macro pins after the 70 ps macro setup
@@ -160,7 +160,7 @@ wire.
      - about 740 ps of logic, derived above
    * - 5
      - bank response register, crossing, reorder, indirect macro pins
-     - 412 ps in the bank and 764 ps on the top's side, which includes the
+     - 377 ps in the bank and 764 ps on the top's side, which includes the
        indirect macros' 70 ps setup
    * - 6
      - indirect macro outputs to the ``pred_*`` registers
@@ -243,13 +243,18 @@ The bank's budgets are derived from the crossing rather than from the
 customer.
 A bank input comes from a register of the top and goes to a register at the
 bank's pin, and a bank output goes the other way, so each port shares one
-period of 1,141 ps between the two levels.
-The bank needs only a pin buffer, a short wire and a register, and keeps
-35% of the period (412 ps) for them, which leaves room for hold buffers at
-the pins.
+period of 1,176 ps between the two levels.
 The top keeps 764 ps (65% of the period) for its own register, the steering
 or reordering, the wire across the die and, at edge 5, the indirect macros'
 setup.
+The bank keeps the other 412 ps, which is 377 ps once the 35 ps setup
+uncertainty is taken, for a pin buffer, a short wire and a register, and
+that leaves room for hold buffers at the pins.
+The clock terms of a crossing come out of the top's share: the OCV on the
+clock path below the root that launch and capture do not share (about 30 ps
+with each side near 290 ps), the difference between the two sides' mean
+arrivals, and at edge 5 the indirect macros' clock, which is ahead of the
+registers' by up to 60 ps.
 The bank's SDC and sign-off configuration therefore set an input delay and an
 output delay of 764 ps on every signal port in func mode, and 6.5 ns (65% of
 10 ns) in shift mode.
@@ -493,10 +498,10 @@ output registers, with the context table, dead mask and walker control.
 The context table and walker control were planned in the west column, where
 the lookup captures read the current tag and the west banks take the sweep
 and dead masks.
-Their own logic is small (1,400 cells of the top's 17,000), but it feeds the
-merge, the indirect table's walker and the east banks as well, and every
-candidate that held it away from the east column crowded a channel that the
-eastward nets already use.
+Their registers are 1,363 of the top's 3,707 flops (1,131 and 232), and they
+feed the merge, the indirect table's walker and the east banks as well.
+Every candidate that held them away from the east column crowded a channel
+that the eastward nets already use.
 The candidates were judged at global routing.
 
 .. list-table::
@@ -523,7 +528,11 @@ The candidates were judged at global routing.
 The east column is therefore kept.
 The nets that it costs, the dead and sweep masks to the west banks' pins
 about 420 um away, are quasi-static for a cycle and are buffered by length
-(see "Eastward nets"), which leaves them about 200 ps of a 1,141 ps stage.
+(see "Eastward nets").
+With a repeater every 120 um, each adding its own 40 to 50 ps, 420 um of
+wire takes about 350 ps, and the far pins of a west bank, routed round the
+bank block, up to about 650 um and 600 ps with the launching register,
+inside the top's 764 ps share.
 The north band holds the register port and the test ports, and the south band
 the update and context inputs with ``clk`` and ``rst_n``.
 
@@ -555,7 +564,9 @@ drew every eastward net into the mouth of the middle channel, and global
 routing then overflowed over the west banks (run 12).
 A south region for the context table and walker control with the update
 input overflowed the south band in the same way (run 14's trial).
-The lookup pipeline's edge-4 registers are held east of the bank block in the
+The top's copies of the lookup slots (valid, offset and same-bank flags),
+registered at edge 4 to meet the banks' responses in the merge, are held east
+of the bank block in the
 same way.
 
 Outlines at RTL freeze
@@ -599,7 +610,8 @@ The bank's core is 4% wider and taller than the estimate of 157 by 98 um,
 because its cells take 3,329 um2 against the estimated 2,700.
 The top's core is 8% larger than the estimate in each direction, because it
 is built around the measured banks (a bank block of 346.90 by 223.56 um with
-10.8 um channels) and its columns come out 98.93 um wide.
+10.8 um channels) and its columns come out 98.93 um wide, (544.32 - 346.90) / 2
+rounded to the 0.432 um site.
 
 Eastward nets
 ~~~~~~~~~~~~~
@@ -638,8 +650,8 @@ leaves room for the repeaters and for the bands' own logic.
 Nets of the top are buffered by length as well as by slew and capacitance,
 at placement and again on the global routes, whose detours round the banks
 are longer than placement's estimate.
-On the platform's signal wire (32.3 ohm/um and 0.173 fF/um, between M4 and
-M6) a ``BUFx4`` at SS into 120 um has an Elmore delay of about 58 ps and a
+On the platform's default signal wire (32.3 ohm/um and 0.173 fF/um, which
+is above M4's 20 ohm/um and M6's 12 ohm/um, so the limit errs short) a ``BUFx4`` at SS into 120 um has an Elmore delay of about 58 ps and a
 slew of about 150 ps, half the 320 ps limit, so 120 um is the longest
 unbuffered wire.
 Without that limit the dead mask into ``u_bank0`` and ``u_bank2`` ran 420 um

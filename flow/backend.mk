@@ -14,7 +14,7 @@ btb_top_CTS := flow/btb_top/cts.tcl
 btb_bank_GLOBAL_ROUTE := flow/global_route.tcl
 btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
-btb_top_CLOCK_ECO := flow/btb_top/clock_eco.tcl flow/clock_eco.tcl
+btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
 
@@ -38,7 +38,8 @@ $$($(1)_DIR)/route.stamp: flow/route.tcl constraints/$(1).func.sdc $$($(1)_SHARE
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/route.stamp
 	$$(call stage,$(1),9_route,flow/route.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
-# clock nets whose driver stands far from its registers, buffered on the routed database
+# clock nets whose driver stands far from its registers, buffered on the routed database; at the
+# top the same stage also repairs setup and hold on the routed parasitics
 $$($(1)_DIR)/clock_eco.stamp: $$($(1)_CLOCK_ECO) flow/scan_chains.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
 $$($(1)_DIR)/9_clock_eco.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/clock_eco.stamp

@@ -1,7 +1,7 @@
 # the router can stop on a pin left without an access point next to a new cell (DRT-1231), on
 # a net that the ECO did not touch. The nets of that pin's cell then lose their wires and the
 # route is run again.
-set route_log [file dirname $::env(DATABASE_OUT)]/9_clock_eco.log
+set route_log [file rootname $::env(DATABASE_OUT)].log
 
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
@@ -32,4 +32,3 @@ proc detailed_route {args} {
   error "detailed route stopped on pins without access points in every attempt"
 }
 
-source flow/clock_eco.tcl

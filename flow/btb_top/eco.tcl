@@ -1,0 +1,117 @@
+source flow/lib.tcl
+source flow/scan_chains.tcl
+source flow/btb_top/route_retry.tcl
+
+# reports go beside the output database
+set build [file dirname $::env(DATABASE_OUT)]
+
+set ::clock_tree_built 1
+load_stage $::env(DATABASE) func
+set block [ord::get_db_block]
+read_spef [file rootname $::env(DATABASE)].spef
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states $inst [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return $pins
+}
+
+set states [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# clock nets whose driver stands far from its registers, as at the tree stage
+set far_distance 10.0
+set far_count 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set center_x [expr {$sum_x / [llength $sinks] / 1000.0}]
+  set center_y [expr {$sum_y / [llength $sinks] / 1000.0}]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {abs($x / 1000.0 - $center_x) + abs($y / 1000.0 - $center_y)}]
+  if {$distance <= $far_distance} continue
+  set pins [lmap iterm $sinks {string cat [[$iterm getInst] getName]/CLK}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+    -location [list $center_x $center_y] -buffer_name clkeco_$far_count -net_name clknet_eco_$far_count
+  puts [format "%s: buffer for %d registers %.1f um from the driver" [$net getName] [llength $sinks] $distance]
+  incr far_count
+}
+puts "clock nets buffered at their registers: $far_count"
+
+# setup, then hold, on the routed parasitics; new and changed nets are estimated
+report_stage 9_clock_eco_before_repair [slack_lines func]
+repair_setup
+repair_hold [expr {$hold_margin + 4}]
+
+# only new and resized cells move, and every net of a moved cell or with new pins is routed again
+dict for {inst state} $states {
+  if {[lindex $state 0] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+dict for {inst state} $states {
+  if {[lindex $state 0] eq "PLACED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+set moved 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $states $inst]} {
+    lassign [dict get $states $inst] status location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set changed_nets [$iterm getNet] 1 }
+  }
+}
+dict for {net pins} [net_pins] {
+  if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} { dict set changed_nets $net 1 }
+}
+set rerouted 0
+foreach net [dict keys $changed_nets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "cells new, moved or resized: $moved, nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $build/9_clock_eco_congestion.rpt
+detailed_route -output_drc $build/9_clock_eco_drc.rpt -verbose 1
+check_antennas -report_file $build/9_clock_eco_antennas.rpt
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(DATABASE_OUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/9_clock_eco.spef
+read_spef $build/9_clock_eco.spef
+report_stage 9_clock_eco [concat [list "clock nets buffered at their registers: $far_count" \
+  "cells new, moved or resized: $moved, nets routed again: $rerouted"] [slack_lines func]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/9_clock_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_clock_eco_hold.rpt
