@@ -121,9 +121,19 @@ if {$parasitics eq "spef"} {
   note "no parasitics read, a development run"
 }
 
-# the port budgets count from the mean arrival of the tree, as at sign-off
+# the port budgets count from the mean arrival of the top's own registers, as at sign-off,
+# where each bank is a macro; the banks' registers are hidden while the constraints are read
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  lmap object [::sta::all_registers_flat {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] in $::banks} continue
+    set object
+  }
+}
 read_sdc $sdc
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 note "constraints $sdc"
 
 # clk and cfg_clk share no period, which the path search repeats; their crossings are bounded by set_max_delay
