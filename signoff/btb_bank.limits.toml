@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x128 = 4.0
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1 (168.05 x 106.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 17880

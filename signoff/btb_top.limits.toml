@@ -94,3 +94,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 52% starting utilization at 2:1, the banks counted as placed area (548.64 x 276.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 151700
