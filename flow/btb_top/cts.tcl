@@ -219,6 +219,80 @@ foreach net [$block getNets] {
 }
 puts "clock nets given a leaf buffer at their registers: $far_count"
 
+# port registers: sign-off holds each within 5% of the period (58.8 ps) of the registers' mean
+# arrival, and in run 14 the context-switch captures and prediction registers in the east
+# column came out up to 96 ps late, at the ends of the tree's longest last-level wires. Their
+# leaf buffers are taken up the tree, and early ones delayed, until every port register is
+# within port_window of the mean at SS.
+set port_window 35.0
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set port_flops {}
+foreach pin [all_fanout -from [get_ports {lookup_* upd_valid upd_pc* upd_target* upd_type* ctx_*}] -endpoints_only -flat] {
+  lappend port_flops [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [all_fanin -to [get_ports {pred_* upd_ready}] -startpoints_only -flat] {
+  lappend port_flops [get_full_name [get_cells -of_objects $pin]]
+}
+set port_leaves {}
+foreach name [lsort -unique $port_flops] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_flop $inst]} continue
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  dict lappend port_leaves [[$driver getInst] getName] $name/CLK
+}
+
+proc latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+}
+proc earliest {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
+}
+
+set moved_leaves 0
+set delayed_leaves 0
+dict for {leaf pins} $port_leaves {
+  set latency [latest $pins]
+  while {$latency > $mean + $port_window} {
+    set tap [[[$block findInst $leaf] findITerm A] getNet]
+    set source [net_driver $tap]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+    set upper [[[$source getInst] findITerm A] getNet]
+    if {$upper eq $root_net} break
+    disconnect_pin [$tap getName] $leaf/A
+    connect_pin [$upper getName] $leaf/A
+    estimate_parasitics -placement
+    set higher [latest $pins]
+    if {$higher >= $latency || [get_property [get_pins $leaf/A] slew_max] > 75.0} {
+      disconnect_pin [$upper getName] $leaf/A
+      connect_pin [$tap getName] $leaf/A
+      estimate_parasitics -placement
+      break
+    }
+    set latency $higher
+    incr moved_leaves
+    # a branch buffer left without loads goes
+    if {![llength [lmap iterm [$tap getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
+      odb::dbInst_destroy [$source getInst]
+      odb::dbNet_destroy $tap
+    }
+  }
+  set step 0
+  while {[earliest $pins] < $mean - $port_window && $step < 4} {
+    set input [[[$block findInst $leaf] findITerm A] getNet]
+    lassign [[$block findInst $leaf] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$input getName] -load_pins [list $leaf/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkport_$delayed_leaves -net_name clknet_port_$delayed_leaves
+    estimate_parasitics -placement
+    incr delayed_leaves
+    incr step
+  }
+  puts [format "port leaf %s: %d registers, %.1f to %.1f ps against a mean of %.1f ps" $leaf [llength $pins] \
+    [earliest $pins] [latest $pins] $mean]
+}
+puts "port leaves taken up the tree: $moved_leaves, delays in front of port leaves: $delayed_leaves"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -241,6 +315,7 @@ estimate_parasitics -placement
 
 report_stage 7_cts [concat [slack_lines func] \
   [list "clock nets given a leaf buffer at their registers: $far_count"] \
+  [list "port leaves taken up the tree: $moved_leaves, delays in front of port leaves: $delayed_leaves"] \
   [list "utilization [format %.2f [expr {100 * [core_utilization]}]] %"]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/7_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/7_cts_hold.rpt

@@ -4,6 +4,10 @@ source flow/btb_top/repair.tcl
 load_stage $build/5_global_place.odb func
 estimate_parasitics -placement
 
+# every port meets a buffer first: the lookup inputs' hold repair buffered only the capture
+# branch of 57 ports and left their other loads on the port (run 14)
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # slew, capacitance, fanout and wire length, then legal rows
 repair_design_top
 detailed_placement
