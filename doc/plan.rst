@@ -647,6 +647,9 @@ channel and the two bands offer 56 um.
 The bands are set by the outline rather than by this count, and the margin
 leaves room for the repeaters and for the bands' own logic.
 
+Every port of the top meets a buffer first, placed at its pin before any
+repair, so that the hold buffers of one branch do not leave the port's other
+loads on the bare port.
 Nets of the top are buffered by length as well as by slew and capacitance,
 at placement and again on the global routes, whose detours round the banks
 are longer than placement's estimate.
@@ -736,6 +739,18 @@ At 10 um of M5 the leaf's wire adds under 2 fF, so the leaf's slew is its
 own, about 20 ps for a dozen registers at SS.
 The stage after detailed routing that buffers such nets stays for what
 routing leaves, and its count is recorded with each run.
+
+The port budgets count from the mean arrival of all the top's registers, and
+sign-off holds every port register within 5% of the period (58.8 ps) of it.
+The tree builder balances its sinks only roughly: in run 14 the
+context-switch captures and the prediction registers in the east column,
+at the ends of the tree's longest last-level wires, came out up to 96 ps
+late at SS.
+At the tree stage, therefore, a leaf buffer that drives a port register later
+than 35 ps after the mean is taken one level up the tree at a time, as long as
+that makes it earlier and its input slew stays under 75 ps at SS, and a leaf
+earlier than 35 ps before the mean gets a delay buffer in front of it.
+The 35 ps leave the routed tree 24 ps of the limit.
 In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one
 tree, and each SRAM is clocked about 60 ps ahead of the registers' mean where

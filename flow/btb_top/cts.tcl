@@ -162,6 +162,11 @@ foreach iterm $sram_pins {
   while {$latency > $target} {
     set upper [[[[net_driver $tap] getInst] findITerm A] getNet]
     if {$upper eq $root_net} break
+    # nor does it hang a long wire on a branch: in run 14 the east sram's 100 um from a
+    # last-level branch slowed that branch's 20 leaves, the prediction registers among them
+    lassign [[[net_driver $upper] getInst] getLocation] upper_x upper_y
+    lassign [[$block findInst $buffer] getLocation] buffer_x buffer_y
+    if {abs($upper_x - $buffer_x) + abs($upper_y - $buffer_y) > 40000} break
     disconnect_pin [$tap getName] $buffer/A
     connect_pin [$upper getName] $buffer/A
     estimate_parasitics -placement
@@ -227,13 +232,42 @@ puts "clock nets given a leaf buffer at their registers: $far_count"
 set port_window 35.0
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
-set port_flops {}
-foreach pin [all_fanout -from [get_ports {lookup_* upd_valid upd_pc* upd_target* upd_type* ctx_*}] -endpoints_only -flat] {
-  lappend port_flops [get_full_name [get_cells -of_objects $pin]]
+# the registers one stage from a port, through logic only
+proc port_registers {patterns direction} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend frontier [$bterm getNet]; break }
+    }
+  }
+  set seen {}
+  set found {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set toward [expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$toward || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {[is_flop $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set onward [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$onward && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
 }
-foreach pin [all_fanin -to [get_ports {pred_* upd_ready}] -startpoints_only -flat] {
-  lappend port_flops [get_full_name [get_cells -of_objects $pin]]
-}
+set port_flops [concat [port_registers {lookup_* upd_valid upd_pc* upd_target* upd_type* ctx_*} in] \
+  [port_registers {pred_* upd_ready} out]]
 set port_leaves {}
 foreach name [lsort -unique $port_flops] {
   set inst [$block findInst $name]
