@@ -280,8 +280,9 @@ foreach name [lsort -unique $port_flops] {
 proc latest {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
 }
+# arrival_max_rise is the slow corner's, to which the mean is taken
 proc earliest {pins} {
-  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_min_rise}]]
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
 }
 
 set moved_leaves 0
