@@ -5,8 +5,11 @@ Before design work started, the plan was checked against the customer's
 requirements by working concrete cases through it and recomputing its
 budgets, and only faults that could be shown with a failing case were kept.
 Every fix below is part of the Design plan and the Interface specification.
-Rows 10 and 11 were found later by reading the plan, and the last column names
-the testbench run (``test=NAME``) or the layout run that covers each fix.
+Rows 10 and 11 were found later by reading the plan, and rows 12 to 14 by a
+review of the changed floorplan and clock plan (run 14) that worked cases
+through the requirements and the plan alone.
+The last column names the testbench run (``test=NAME``) or the layout run that
+covers each fix.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +142,34 @@ the testbench run (``test=NAME``) or the layout run that covers each fix.
        case held and the top's grid over the banks is still to be
        strengthened.
      - the top's ``ir`` check (run 09, fails at 3.58%)
+   * - 12
+     - The plan gave each crossing 764 ps on the top's side and 412 ps in the
+       bank, which is the whole 1,176 ps period.
+       The 35 ps setup uncertainty comes out once, so the bank's SDC leaves the
+       bank 377 ps, and the clock terms of a crossing (OCV on the uncommon
+       clock, the gap between the two sides' means, the indirect macros' early
+       clock) were in neither share.
+     - medium
+     - The plan gives the bank 377 ps after uncertainty, as its SDC does, and
+       charges the clock terms to the top's 764 ps.
+     - run 14's sign-off (crossing paths pass, setup +1.6 ps) and flat timing (into the banks +27.8 ps at SS)
+   * - 13
+     - The floorplan candidate that was kept (context table and walker control
+       in the east column) missed setup by 5.6 ps at global route, and the
+       plan named neither the path nor its fix.
+     - medium
+     - The path is a lookup capture into an event counter in the north band,
+       clocked 113 ps apart; the top's post-route stage repairs setup on the
+       routed parasitics.
+     - run 14: -16.3 ps after repair at global route, -3.8 ps after routing, and +1.6 ps at sign-off after the post-route stage
+   * - 14
+     - The dead and sweep masks to the west banks were said to take about
+       200 ps over 420 um, which leaves out the repeaters' own 40 to 50 ps
+       each, and the wire values were taken as M4's and M6's though they are
+       the platform's default signal wire.
+       Routed to the far pins the masks run up to about 650 um and 600 ps.
+     - low
+     - The plan gives about 350 ps for 420 um and up to 600 ps for the far
+       pins, inside the top's share, and says that the default wire makes the
+       120 um limit err short.
+     - run 14's flat timing, setup into ``u_bank0`` +27.8 ps and ``u_bank2`` +33.3 ps at SS

@@ -57,7 +57,48 @@ u_context.g_entry\[13\].pair\[27\]$_DFF_P_/SI``: the database keeps the
 escapes that the router prints. The cell is now looked up by the printed name
 first (213a82b), and the stage was started again. It stopped on the same two
 pins after the same time, cleared the six signal nets of their cells and
-began a second route, which was still running when this record was written.
+began a second route. That route stopped on a third pin
+(``u_indirect.u_walker.write_data\[128\]$_SDFF_PP0_/D``) after its second
+attempt, and the stage was stopped there: it had rerouted 3,314 nets, most of
+them for 269 hold buffers repaired on placement parasitics.
+
+Run 13 was finished instead with the top's new post-route stage
+(``flow/btb_top/eco.tcl``, run by hand on run 13's routed database at 4
+threads, then fill and GDS as in the flow). It buffered the same 63 far
+clock nets, swapped three cells for setup and placed 269 hold buffers on the
+routed parasitics, and rerouted 335 nets with no violation left. The flow's
+report after fill read -8.7 ps setup at SS (TNS -173.6 ps) and +4.6 ps hold
+at FF.
+
+Sign-off was run on the classes that run 09 had failed (``--only
+slack,electrical,clocks,ir,levels``), so its verdict is no sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 09 sign-off
+     - run 13 sign-off
+   * - slack
+     - setup -81.2 ps, hold -29.8 ps (SS), -11.4 ps (FF)
+     - passes (setup +4.5 ps, hold +4.8 ps)
+   * - electrical
+     - 93 slew and 9 capacitance misses
+     - 122 slew misses at SS (worst 478.8 ps on ``place4905/A``), 9
+       capacitance misses (worst 102.5 fF)
+   * - clocks
+     - clock-pin slew 96.7 ps at TT on 8 registers
+     - clock-pin slew 74.9 ps at TT on 2 pins, port skew 72.7 ps at SS
+       (limit 58.8 ps)
+   * - ir
+     - 3.58% VDD, 3.16% VSS
+     - passes, 0.97% VDD and 0.96% VSS
+   * - levels
+     - read the bank's failing report of run 07
+     - passes on the bank's run 10
+
+Run 14 is the answer to the electrical misses, which run 13 shares with run
+09.
 
 The top's views were written by ``flow/handoff.tcl`` by hand from run 09's
 final database, one session for the fast corner and one for the slow corner

@@ -141,15 +141,25 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - n/a
      - 52.42% (no region)
    * - 13 bands held, new grid
-     - ad98263
+     - ad98263, post-route stage 306f993
      - btb_top
-     - detailed route (clock ECO running)
-     - -14.7
-     - -18.3
-     - -4.5 (SS -6.9)
+     - GDS; sign-off of slack, electrical, clocks, IR and levels
+     - sign-off +4.5 (routed -14.7)
+     - 0 (routed -18.3)
+     - sign-off +4.8 (routed -4.5)
      - 0
      - 0
      - 52.55% at global route
+   * - 14 long nets buffered by length, trees to the slew target
+     - fc121bb, post-route stage 306f993
+     - btb_top
+     - GDS and full sign-off (fails on clocks and port buffers)
+     - sign-off +1.6 (routed -3.8)
+     - 0
+     - sign-off +8.0 (routed -10.7)
+     - 0
+     - 0
+     - 52.74% at global route
 
 Records of the runs that decided something follow.
 
@@ -165,3 +175,4 @@ Records of the runs that decided something follow.
    11-top-balanced-global-route
    12-top-regions-and-grid
    13-top-bands-route
+   14-top-long-nets-and-tree

@@ -15,16 +15,16 @@ btb_bank,timed_endpoints,13854
 btb_bank,wire_length_um,186741
 btb_top,bench_lookup_latency_cycles,6
 btb_top,bench_lookups_per_cycle,2
-btb_top,cell_area_um2,3107.57
+btb_top,cell_area_um2,3551.69
 btb_top,core_area_um2,148142
 btb_top,die_area_um2,151688
 btb_top,excepted_endpoints,1460
 btb_top,exceptions,16
-btb_top,hold_slack_ns,-0.029798
+btb_top,hold_slack_ns,0.008012
 btb_top,max_delays_ns,1.176
 btb_top,period_ns,1.176
-btb_top,power_mw,132.024
-btb_top,setup_slack_ns,-0.081229
+btb_top,power_mw,132.589
+btb_top,setup_slack_ns,0.001564
 btb_top,synth_cells,14324
 btb_top,timed_endpoints,17292
-btb_top,wire_length_um,349848
+btb_top,wire_length_um,387032

@@ -14,50 +14,51 @@ register port on its own asynchronous clock.
 
 ![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the routed top of run 09 (supply nets hidden): the 2 by 2
+The picture is the routed top of run 14 (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
-the middle channel, and the merge, indirect table and output logic in the
-east column. In that run the placer put nearly all of the top's logic in the
-east column. Run 13 holds the update input in the south band and the
-register port in the north band; the context table and walker control still
-sit in the east column, which is open. The routed bank of run 10 is in
-`doc/img/btb_bank_routed.png`.
+the middle channel, the update input in the south band, the register port in
+the north band, and the context table, merge, indirect table and output logic
+in the east column, where the plan now keeps them (Design plan, Top outline).
+The routed bank of run 10 is in `doc/img/btb_bank_routed.png`.
 
-**Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10:
-setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean). The last
-full sign-off of `btb_top` is run 09, which passes DRC, LVS, routing, the
-grid, constraints, crossings and port skew, and misses setup by 81 ps, hold
-by 30 ps, slew and capacitance on nets that cross the die, clock-pin slew on
-8 of 3,707 registers and the 2% IR-drop share (3.58%). Run 13 rebuilds the
-top with its bands held in placement regions and a grid sized for the banks'
-current (1.22% on the power-grid database). It routes with no overflow and no
-violation, at setup -14.7 ps and hold -6.9 ps before its clock ECO stage; its
-sign-off has not run. Figures come from the runs named in the table;
-`runs/index.rst` gives the commit of each (the bank of run 10 from f8c10cf,
-the top of run 09 from 84a691f, run 13 from ad98263 and 213a82b).
+**Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10's
+database, signed off again on the current limits: setup +68.8 ps, hold
++11.6 ps, IR drop 0.48%, DRC and LVS clean). `btb_top` run 14 passes setup
+(+1.6 ps), hold (+8.0 ps), slew, capacitance, the 2% IR-drop share (0.97%),
+DRC, LVS, routing and `levels` at sign-off, and misses two items: 67 ports
+that reach logic without a buffer, and the clock, with port registers up to
+95.9 ps from the registers' mean against 58.8 ps and 92.6 ps of clock-pin
+slew at TT on 3 pins. Flat timing of run 14 with the banks passes at SS and
+misses hold at FF by 4.3 ps. Run 15, with every port buffered at placement
+and the port registers balanced at the tree stage, was still being built
+when these figures were written. The top's figures come from commit fc121bb
+(stages to routing) with the post-route stage of 306f993, the bank's from
+f8c10cf; `runs/index.rst` gives each run's commit.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off -81.2 ps (run 09), -14.7 ps after detailed routing in run 13 (flow's extraction, not sign-off) | runs 10, 09, 13 |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off -29.8 ps (SS), -11.4 ps (FF) in run 09, -6.9 ps (SS) after detailed routing in run 13, before its clock ECO | runs 10, 09, 13 |
-| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 09 and its rerun of crossings |
-| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: sign-off `slack` shift mode passes setup, hold as in func; scan shift simulation passes every chain of both routed levels | runs 10, 09 |
-| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 09, 10 |
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 09, 10 |
-| SLVT share | at most 35% of cells | bank 12.2%, top 7.4% after placement | runs 07, 09 |
-| utilization | 54% bank, 52% top at the start | 54.07% and 52.17% after placement (56.9% and 52.5% at the end) | runs 07, 09, 10 |
-| channels between partitions | at most 12 um | 10.8 um | run 09 |
-| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 09 |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 3.58% VDD and 3.16% VSS with each bank at its own 28.58 mW (fails, run 09); the new grid gives 1.22% on the power-grid database with the macros' power only (not sign-off) | runs 10, 09, 12 |
-| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 09 |
-| clock tree | ASAP7: clock-pin slew at most 60 ps at TT | bank 53.4 ps, skew 83 ps, port skew 29 ps; top 96.7 ps on 8 registers (fails), port skew passes | runs 10, 09 |
-| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 09): insertion 556.1 ps SS and 359.8 ps FF, spread 59.9 and 40.6 ps (update input widest) | `make port-clock` on the databases of runs 10 and 09 |
-| flat timing | own script, both levels' final netlists and parasitics | setup -220.3 ps and hold -95.4 ps at SS; banks' registers clocked 79 to 107 ps before the top's | runs 07 and 09 databases |
-| power | -- | bank 28.58 mW, top 132.0 mW (banks included), workload activity | runs 10, 09 |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +1.6 ps | runs 10, 14 |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +8.0 ps | runs 10, 14 |
+| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 14 |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: sign-off `slack` passes in shift mode; scan shift simulation passes every chain of both routed levels (run 09's top) | runs 10, 14, 09 |
+| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 14 |
+| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 14 |
+| SLVT share | at most 35% of cells | bank 12.2%, top 6.9% after placement | runs 07, 14 |
+| utilization | 54% bank, 52% top at the start | 54.07% and 52.08% after global placement (56.9% and 52.7% at the end) | runs 07, 10, 14 |
+| outline | bank at most 17,880 um2, top at most 151,700 um2 (die) | 17,877 and 151,688 um2, sign-off `goals` passes | runs 10, 14 |
+| channels between partitions | at most 12 um | 10.8 um | run 14 |
+| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 14 |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 0.97% VDD and 0.96% VSS with each bank at its own 28.58 mW | runs 10, 14 |
+| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 14 |
+| electrical | Liberty's slew and capacitance limits, a buffer at every port | bank passes; top: slew and capacitance pass, 67 ports meet logic with no buffer (fails) | runs 10, 14 |
+| clock tree | ASAP7: clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | bank 53.4 ps, port skew passes; top 92.6 ps on 3 pins, port skew 95.9 ps at SS (both fail) | runs 10, 14 |
+| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 14): insertion 462.8 ps SS and 291.7 ps FF, widest spread 62.5 and 32.1 ps (lookup input) | `make port-clock` on runs 10 and 14 |
+| flat timing | own script, both levels' final netlists and parasitics | SS setup +1.6 ps and hold +16.4 ps pass, FF hold -4.3 ps fails (a bank's response into the merge) | runs 10 and 14 |
+| power | -- | bank 28.58 mW, top 132.6 mW (banks included), workload activity | runs 10, 14 |
 | ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
-| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 09 |
+| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 14 |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
 synthesis (runs/01-ways.rst); a bank holds 1,280 entries and the block 5,120.
@@ -74,38 +75,43 @@ reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the interface specification, the plan and the review table; the full
-RTL of both levels; the reference model and the self-checking bench (12
-runs); mutants (top draw 30 of 30, bank draw 28 of 30) and coverage (100% of
-lines and branches), both in CI; the four-state reset check in Icarus; the
-scan shift simulation of every chain (bank 4 chains of 812 and 813 flops, top
-20 chains through the banks), which fails on a planted broken scan enable;
-the floorplan and scan check, which fails on a planted fault of each class
-(utilization, channel, pin side, orientation, SLVT share, routing layer);
-the flat timing script, which fails on missing or mismatched inputs and has
-run on the final databases; the port-register clock script
-(`scripts/port_clock.tcl`), which measures insertion and spread at each
-interface's registers and fails when given another level's parasitics; both
-levels synthesized, placed, clock-tree built, routed, filled and streamed to
-GDS by `make`; the views of both levels per corner, one session each (the
-top's are in `make handoff-top` from run 13 on); the bank's
-sign-off (SIGNOFF PASS, run 10).
+Closed: the interface specification, the plan and the review table (rows 12
+to 14 from a review of the changed floorplan and clock plan); the full RTL of
+both levels; the reference model and the self-checking bench (12 runs);
+mutants (top draw 30 of 30, bank draw 28 of 30) and coverage (100% of lines
+and branches), both in CI; the four-state reset check in Icarus; the scan
+shift simulation of every chain (bank 4 chains of 812 and 813 flops, top 20
+chains through the banks), which fails on a planted broken scan enable; the
+floorplan and scan check, which fails on a planted fault of each class; the
+flat timing script, which fails on missing or mismatched inputs and now
+counts port budgets from the top's own registers; the crossing comparison
+script (`scripts/flat_compare.tcl`), which times the worst crossing paths
+flat and through the bank's view and splits the difference into its terms;
+the port-register clock script (`scripts/port_clock.tcl`); both levels
+synthesized, placed, clock-tree built, routed, filled and streamed to GDS by
+`make`, with views per corner; the bank's sign-off (SIGNOFF PASS); the top's
+setup, hold, slew, capacitance, IR drop, DRC, LVS, routing and `levels` at
+sign-off (run 14); the place of the context table and walker control, kept
+in the east column after three candidates were judged at global routing.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's sign-off on run 13. Run 13 is routed (no overflow, no routing
-  violation) at setup -14.7 ps on two endpoints (the dead mask into
-  `u_bank0`) and hold -6.9 ps, before its clock ECO stage; sign-off figures
-  for timing, slew, capacitance, clock-pin slew and IR drop are still those of
-  run 09 (setup -81.2 ps, hold -29.8 ps, 93 slew and 9 capacitance misses,
-  clock-pin slew 96.7 ps on 8 registers, IR 3.58%).
-- The top's `levels` item, which in run 09 read the bank's earlier failing
-  report.
-- The context table and walker control sit in the east column, against the
-  plan's west column. A west-column region (run 12) overflowed global
-  routing over the west banks, so only the north and south bands are held.
-- Flat timing and port-register clock figures of the top are from run 09's
-  databases until run 13 is finished.
+- The top's port buffers and clock (run 14): 67 ports reach logic with no
+  buffer, port registers up to 95.9 ps from the mean (58.8 ps allowed), and
+  92.6 ps of clock-pin slew at TT on 3 pins. Run 15 has the fixes and had
+  not finished when this was written.
+- Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
+  are optimistic for hold out of the bank and for setup into it; a fix of the
+  views and the top's constraints was measured on run 14's global-route
+  database (hierarchical timing then 0 to 10 ps pessimistic against flat on
+  every crossing path timed) and is kept as `runs/14-bank-views.diff`, not
+  yet in the flow.
+- `rsp_hit` is the one bank output whose net also loads logic inside the
+  bank, so the view gives the top a faster edge than the layout does; a
+  buffer at that pin needs a new bank run.
+- The bank still meets its clock-pin slew only through its post-route clock
+  stage (61 nets); the top now builds its leaves at the tree stage (59 nets
+  at the tree, 4 after routing) and the bank has not been rebuilt that way.
 - The ECO revision is not built.
 
 Two bank mutants survive, and neither can change a value at the ports: a
@@ -136,7 +142,9 @@ Icarus and KLayout.
 - Own checks: `make flat-timing`, `make port-clock port-clock-fails`,
   `make scan-sim-bank scan-sim-top` (`SCAN_STAGE=final` for the routed
   databases), `make check-floorplan-bank`, `make check-floorplan-fails`,
-  `make xcheck xcheck-fails`, `make scan-sim-fails`.
+  `make xcheck xcheck-fails`, `make scan-sim-fails`, and the crossing
+  comparison `CORNER=slow STEP=flat sta -no_init -exit scripts/flat_compare.tcl`
+  followed by the same with `STEP=hier`.
 
 Make `build/` a link to a scratch folder before building; nothing in it is
 committed.
