@@ -751,6 +751,10 @@ than 35 ps after the mean is taken one level up the tree at a time, as long as
 that makes it earlier and its input slew stays under 75 ps at SS, and a leaf
 earlier than 35 ps before the mean gets a delay buffer in front of it.
 The 35 ps leave the routed tree 24 ps of the limit.
+In run 15 this moved 18 leaves, but a level up brings a longer wire for the
+little that it saves, and at the tree stage the port registers still stood
+up to 113 ps after the mean (placement parasitics, SS), so this rule does
+not yet meet the limit.
 In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one
 tree, and each SRAM is clocked about 60 ps ahead of the registers' mean where

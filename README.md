@@ -30,8 +30,8 @@ that reach logic without a buffer, and the clock, with port registers up to
 95.9 ps from the registers' mean against 58.8 ps and 92.6 ps of clock-pin
 slew at TT on 3 pins. Flat timing of run 14 with the banks passes at SS and
 misses hold at FF by 4.3 ps. Run 15, with every port buffered at placement
-and the port registers balanced at the tree stage, was still being built
-when these figures were written. The top's figures come from commit fc121bb
+and late port leaves taken up the tree at the tree stage, was still being
+routed when these figures were written. The top's figures come from commit fc121bb
 (stages to routing) with the post-route stage of 306f993, the bank's from
 f8c10cf; `runs/index.rst` gives each run's commit.
 
@@ -98,8 +98,11 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The top's port buffers and clock (run 14): 67 ports reach logic with no
   buffer, port registers up to 95.9 ps from the mean (58.8 ps allowed), and
-  92.6 ps of clock-pin slew at TT on 3 pins. Run 15 has the fixes and had
-  not finished when this was written.
+  92.6 ps of clock-pin slew at TT on 3 pins. Run 15 buffers every port at
+  placement, and its tree stage takes late port leaves up the tree; at that
+  stage its port registers still stood up to 113 ps after the mean (placement
+  parasitics, SS), so the port registers need a branch of their own. Run 15
+  was still routing when this was written.
 - Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
   are optimistic for hold out of the bank and for setup into it; a fix of the
   views and the top's constraints was measured on run 14's global-route
