@@ -101,10 +101,10 @@ Open, each listed in `signoff/pending` with its figure:
   92.6 ps of clock-pin slew at TT on 3 pins. Run 15 buffers every port at
   placement, and its tree stage takes late port leaves up the tree; at that
   stage its port registers still stood up to 113 ps after the mean (placement
-  parasitics, SS). The cause is the register tree's root at the bank block's
-  centre: the east column's leaves hang 150 um from their last branch
-  buffer, while the lookup captures sit by the root. Run 15 was still
-  routing when this was written.
+  parasitics, SS). The tree builder feeds the east column's context captures
+  from its west half over about 230 um of branch wire, while the lookup
+  captures sit by the root; moving the register tree's root east did not
+  change that topology. Run 15 was still routing when this was written.
 - Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
   are optimistic for hold out of the bank and for setup into it; a fix of the
   views and the top's constraints was measured on run 14's global-route
