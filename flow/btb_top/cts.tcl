@@ -225,10 +225,12 @@ foreach net [$block getNets] {
 puts "clock nets given a leaf buffer at their registers: $far_count"
 
 # port registers: sign-off holds each within 5% of the period (58.8 ps) of the registers' mean
-# arrival, and in run 14 the context-switch captures and prediction registers in the east
-# column came out up to 96 ps late, at the ends of the tree's longest last-level wires. Their
-# leaf buffers are taken up the tree, and early ones delayed, until every port register is
-# within port_window of the mean at SS.
+# arrival. The tree builder fed the east column's context captures from its west half, over
+# about 230 um of branch wire, and left them 110 ps late, while the lookup captures sit by the
+# root; neither a leaf taken up the tree nor a root moved east changed that. A late port leaf
+# is therefore fed from below the tree's root buffer through repeaters of its own, 60 um apart
+# and shared by leaves within 30 um, and any port leaf then early is delayed, until every port
+# register is within port_window of the mean at SS.
 set port_window 35.0
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
@@ -285,36 +287,65 @@ proc earliest {pins} {
   return [tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
 }
 
-set moved_leaves 0
+set fed_leaves 0
+set feed_buffers 0
 set delayed_leaves 0
+set feeds {}
 dict for {leaf pins} $port_leaves {
-  set latency [latest $pins]
-  while {$latency > $mean + $port_window} {
-    set tap [[[$block findInst $leaf] findITerm A] getNet]
-    set source [net_driver $tap]
-    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+  if {[latest $pins] <= $mean + $port_window} continue
+
+  # the net below the tree's root buffer on this leaf's own path
+  set tap [[[$block findInst $leaf] findITerm A] getNet]
+  set path_net $tap
+  while {1} {
+    set source [net_driver $path_net]
+    if {$source eq ""} break
     set upper [[[$source getInst] findITerm A] getNet]
-    if {$upper eq $root_net} break
-    disconnect_pin [$tap getName] $leaf/A
-    connect_pin [$upper getName] $leaf/A
-    estimate_parasitics -placement
-    set higher [latest $pins]
-    if {$higher >= $latency || [get_property [get_pins $leaf/A] slew_max] > 75.0} {
-      disconnect_pin [$upper getName] $leaf/A
-      connect_pin [$tap getName] $leaf/A
-      estimate_parasitics -placement
+    if {$upper eq "NULL" || $upper eq $root_net} break
+    set top_net $path_net
+    set path_net $upper
+  }
+  lassign [[$block findInst $leaf] getLocation] leaf_x leaf_y
+
+  # a feed that ends within 30 um serves this leaf too
+  set feed ""
+  foreach {feed_x feed_y feed_net} $feeds {
+    if {abs($feed_x - $leaf_x) + abs($feed_y - $leaf_y) < 30000} {
+      set feed $feed_net
       break
     }
-    set latency $higher
-    incr moved_leaves
-    # a branch buffer left without loads goes
-    if {![llength [lmap iterm [$tap getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
-      odb::dbInst_destroy [$source getInst]
-      odb::dbNet_destroy $tap
-    }
   }
+  disconnect_pin [$tap getName] $leaf/A
+  if {$feed ne ""} {
+    connect_pin [$feed getName] $leaf/A
+  } else {
+    connect_pin [$path_net getName] $leaf/A
+    lassign [[[net_driver $path_net] getInst] getLocation] tap_x tap_y
+    set stages [expr {max(1, int(ceil((abs($leaf_x - $tap_x) + abs($leaf_y - $tap_y)) / 60000.0)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set x [expr {($tap_x + ($leaf_x - $tap_x) * $stage / ($stages + 1.0)) / 1000.0}]
+      set y [expr {($tap_y + ($leaf_y - $tap_y) * $stage / ($stages + 1.0)) / 1000.0}]
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $leaf/A] -location [list $x $y] \
+        -buffer_name clkfeed_$feed_buffers -net_name clknet_feed_$feed_buffers
+      incr feed_buffers
+    }
+    lappend feeds $leaf_x $leaf_y [[[$block findInst $leaf] findITerm A] getNet]
+  }
+  incr fed_leaves
+
+  # a branch buffer left without loads goes
+  set source [net_driver $tap]
+  if {$source ne "" && ![llength [lmap iterm [$tap getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
+    odb::dbInst_destroy [$source getInst]
+    odb::dbNet_destroy $tap
+  }
+  estimate_parasitics -placement
+}
+
+dict for {leaf pins} $port_leaves {
   set step 0
-  while {[earliest $pins] < $mean - $port_window && $step < 4} {
+  while {[earliest $pins] < $mean - $port_window && $step < 8} {
     set input [[[$block findInst $leaf] findITerm A] getNet]
     lassign [[$block findInst $leaf] getLocation] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$input getName] -load_pins [list $leaf/A] \
@@ -326,7 +357,7 @@ dict for {leaf pins} $port_leaves {
   puts [format "port leaf %s: %d registers, %.1f to %.1f ps against a mean of %.1f ps" $leaf [llength $pins] \
     [earliest $pins] [latest $pins] $mean]
 }
-puts "port leaves taken up the tree: $moved_leaves, delays in front of port leaves: $delayed_leaves"
+puts "port leaves fed from the tree's root: $fed_leaves, feed buffers $feed_buffers, delays in front of port leaves: $delayed_leaves"
 
 detailed_placement
 estimate_parasitics -placement
@@ -350,7 +381,7 @@ estimate_parasitics -placement
 
 report_stage 7_cts [concat [slack_lines func] \
   [list "clock nets given a leaf buffer at their registers: $far_count"] \
-  [list "port leaves taken up the tree: $moved_leaves, delays in front of port leaves: $delayed_leaves"] \
+  [list "port leaves fed from the tree's root: $fed_leaves, feed buffers $feed_buffers, delays in front of port leaves: $delayed_leaves"] \
   [list "utilization [format %.2f [expr {100 * [core_utilization]}]] %"]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/7_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/7_cts_hold.rpt
