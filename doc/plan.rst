@@ -746,15 +746,21 @@ The tree builder balances its sinks only roughly: in run 14 the
 context-switch captures and the prediction registers in the east column,
 at the ends of the tree's longest last-level wires, came out up to 96 ps
 late at SS.
-At the tree stage, therefore, a leaf buffer that drives a port register later
-than 35 ps after the mean is taken one level up the tree at a time, as long as
-that makes it earlier and its input slew stays under 75 ps at SS, and a leaf
-earlier than 35 ps before the mean gets a delay buffer in front of it.
+The tree builder feeds the east column's context captures from its west
+half, over about 230 um of branch wire, while the lookup captures in the
+middle channel sit by the root. Taking a late leaf one level up the tree
+(run 15's tree stage, 18 leaves) and moving the register tree's root 120 um
+east (a trial on run 14's placement) both left the port registers up to
+113 to 121 ps after the mean.
+At the tree stage, therefore, a leaf buffer that drives a port register more
+than 35 ps after the mean is fed from just below the tree's root buffer
+through repeaters of its own (``BUFx12``, 60 um apart, shared by leaves
+within 30 um), and a port leaf that is then more than 35 ps early gets delay
+buffers in front of it.
+On run 14's placement this gave port leaves from 431.2 to 502.0 ps against a
+mean of 456.4 ps at the tree stage (42 leaves fed, 25 repeaters, 41 delay
+buffers), against 439.5 to 577.4 ps without it; it has not yet been routed.
 The 35 ps leave the routed tree 24 ps of the limit.
-In run 15 this moved 18 leaves, but a level up brings a longer wire for the
-little that it saves, and at the tree stage the port registers still stood
-up to 113 ps after the mean (placement parasitics, SS), so this rule does
-not yet meet the limit.
 In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one
 tree, and each SRAM is clocked about 60 ps ahead of the registers' mean where
