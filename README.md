@@ -30,8 +30,8 @@ that reach logic without a buffer, and the clock, with port registers up to
 95.9 ps from the registers' mean against 58.8 ps and 92.6 ps of clock-pin
 slew at TT on 3 pins. Flat timing of run 14 with the banks passes at SS and
 misses hold at FF by 4.3 ps. Run 15, with every port buffered at placement
-and late port leaves taken up the tree at the tree stage, was still being
-routed when these figures were written. The top's figures come from commit fc121bb
+and late port leaves fed from below the tree's root, was still being built
+when these figures were written. The top's figures come from commit fc121bb
 (stages to routing) with the post-route stage of 306f993, the bank's from
 f8c10cf; `runs/index.rst` gives each run's commit.
 
@@ -98,13 +98,13 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The top's port buffers and clock (run 14): 67 ports reach logic with no
   buffer, port registers up to 95.9 ps from the mean (58.8 ps allowed), and
-  92.6 ps of clock-pin slew at TT on 3 pins. Run 15 buffers every port at
-  placement, and its tree stage takes late port leaves up the tree; at that
-  stage its port registers still stood up to 113 ps after the mean (placement
-  parasitics, SS). The tree builder feeds the east column's context captures
-  from its west half over about 230 um of branch wire, while the lookup
-  captures sit by the root; moving the register tree's root east did not
-  change that topology. Run 15 was still routing when this was written.
+  92.6 ps of clock-pin slew at TT on 3 pins. The tree builder feeds the east
+  column's port registers from its west half; taking leaves up the tree or
+  moving the root east did not help, and feeding late port leaves from below
+  the root through repeaters of their own gave 431.2 to 502.0 ps against a
+  mean of 456.4 ps at the tree stage. Run 15 (HEAD's top scripts: ports
+  buffered at placement and that feed) was still being built when this was
+  written, and has no figures yet.
 - Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
   are optimistic for hold out of the bank and for setup into it; a fix of the
   views and the top's constraints was measured on run 14's global-route
