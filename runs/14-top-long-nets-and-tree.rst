@@ -283,3 +283,45 @@ buffers and one register directly, and that register has the worst
 clock-pin slew. Run 15 buffers every port at placement, holds the port
 registers within 35 ps of the mean at the tree stage, and keeps the SRAM's
 tap off branches more than 40 um away.
+
+Port-skew trials at the tree stage
+----------------------------------
+
+Each trial ran the top's tree stage alone on run 14's placement (or, for
+the first, as run 15's tree stage), and read the latest port register of
+each port leaf at SS with placement parasitics against the mean of all the
+top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - port leaves, earliest to latest (ps)
+     - mean (ps)
+   * - run 14 as built
+     - 439.5 to 577.4
+     - 456.4
+   * - late leaves taken one level up the tree (run 15's first tree stage)
+     - 368.0 to 569.8, context captures 566 to 570
+     - 457.3
+   * - the same with a repeater halfway on the longer wire
+     - up to 577.4
+     - 456.4
+   * - register tree's root moved 120 um east on two trunk buffers
+     - up to 613.8
+     - 500.0
+   * - tree builder with ``-no_obstruction_aware``
+     - 441.7 to 570.6
+     - 457.1
+   * - tree builder with ``-balance_levels``
+     - 439.5 to 567.4
+     - 456.4
+   * - late port leaves fed from below the root through their own repeaters
+     - 431.2 to 502.0
+     - 456.4
+
+The clock path of a context capture shows why the first five fail: the tree
+builder's level-1 and level-2 buffers on its path stand at x 220 to 286 um,
+its level-3 buffer at 304 um, a wire buffer at 337 um, and the leaf at
+455 um. The last row is in the top's tree stage from 43278a7 and is run
+15's; it has not yet been routed.
