@@ -759,7 +759,8 @@ within 30 um), and a port leaf that is then more than 35 ps early gets delay
 buffers in front of it.
 On run 14's placement this gave port leaves from 431.2 to 502.0 ps against a
 mean of 456.4 ps at the tree stage (42 leaves fed, 25 repeaters, 41 delay
-buffers), against 439.5 to 577.4 ps without it; it has not yet been routed.
+buffers), where the other trials left the latest at 568 to 614 ps; it has
+not yet been routed.
 The 35 ps leave the routed tree 24 ps of the limit.
 In both levels the SRAMs' clock pins are leaves of the register tree, so the
 skew between a macro and the grant and response registers is that of one

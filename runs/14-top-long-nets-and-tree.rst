@@ -298,14 +298,11 @@ top's registers:
    * - tree stage
      - port leaves, earliest to latest (ps)
      - mean (ps)
-   * - run 14 as built
-     - 439.5 to 577.4
-     - 456.4
    * - late leaves taken one level up the tree (run 15's first tree stage)
-     - 368.0 to 569.8, context captures 566 to 570
+     - 439.7 to 569.8, context captures 566 to 570
      - 457.3
    * - the same with a repeater halfway on the longer wire
-     - up to 577.4
+     - 439.5 to 577.4
      - 456.4
    * - register tree's root moved 120 um east on two trunk buffers
      - up to 613.8
