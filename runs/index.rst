@@ -160,6 +160,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - 52.74% at global route
+   * - 15 ports buffered at placement, port leaves fed from below the root
+     - 43278a7
+     - btb_top
+     - detailed route (running)
+     - +0.3 at global route
+     - 0
+     - -1.5 at global route
+     - 0
+     - --
+     - 52.74% at global route
 
 Records of the runs that decided something follow.
 

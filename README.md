@@ -103,8 +103,9 @@ Open, each listed in `signoff/pending` with its figure:
   moving the root east did not help, and feeding late port leaves from below
   the root through repeaters of their own gave 431.2 to 502.0 ps against a
   mean of 456.4 ps at the tree stage. Run 15 (HEAD's top scripts: ports
-  buffered at placement and that feed) was still being built when this was
-  written, and has no figures yet.
+  buffered at placement and that feed) reached global routing with no
+  overflow, setup +0.3 ps and hold -1.5 ps at FF after repair, and was being
+  routed when this was written; it has no sign-off figures yet.
 - Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
   are optimistic for hold out of the bank and for setup into it; a fix of the
   views and the top's constraints was measured on run 14's global-route
