@@ -290,6 +290,22 @@ port-clock-fails:
 ir-sources: $(TOP)/3_pdn.odb
 	DATABASE=$< openroad -no_init -exit scripts/ir_sources.tcl
 
+# ECO revision sources: the base RTL, model and testbench with eco/*.patch applied, in a copy
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src
+
+eco-src: $(ECO)/src/applied
+
+$(ECO)/src.stamp: $(ECO_PATCHES) $(RTL_COMMON) $(RTL_BANK) $(RTL_TOP) $(sort $(wildcard model/*.sv)) tb/btb_tb.sv FORCE
+	$(stamp)
+
+$(ECO)/src/applied: $(ECO)/src.stamp
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp -r rtl model tb $(ECO)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src -p1 -s --no-backup-if-mismatch < $$patch; done
+	touch $@
+
 # every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
 # hours long, so outside CI
 .PHONY: signoff
