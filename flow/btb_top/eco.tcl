@@ -30,6 +30,60 @@ set states [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
 
+# registers whose clock pin is over the 60 ps slew target on the routed parasitics get a
+# BUFx8 leaf beside them, shared by the net's registers within 20 um. The slow corner's
+# slew is read, which bounds the typical one that the target is set at.
+set slew_limit 60.0
+set group_distance 20000
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+set slow_sinks {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![is_flop $inst]} continue
+  set name [string map {\\ ""} [$inst getName]]/CLK
+  if {![dict exists $clock_pins $name]} continue
+  set slew [get_property [dict get $clock_pins $name] slew_max]
+  if {$slew <= $slew_limit} continue
+  puts [format "%s: clock slew %.1f ps" $name $slew]
+  dict lappend slow_sinks [$iterm getNet] $iterm
+}
+
+set slew_count 0
+dict for {net slow} $slow_sinks {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} { lappend sinks $iterm }
+  }
+  while {[llength $slow]} {
+    lassign [[lindex $slow 0] getAvgXY] found seed_x seed_y
+    set group {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_distance} { lappend group $iterm }
+    }
+    set sinks [lmap iterm $sinks {if {$iterm in $group} continue; set iterm}]
+    set slow [lmap iterm $slow {if {$iterm in $group} continue; set iterm}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set center_x [expr {$sum_x / [llength $group] / 1000.0}]
+    set center_y [expr {$sum_y / [llength $group] / 1000.0}]
+    set pins [lmap iterm $group {string cat [[$iterm getInst] getName]/CLK}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+      -location [list $center_x $center_y] -buffer_name clkslew_$slew_count -net_name clknet_slew_$slew_count
+    puts [format "%s: slew buffer for %d registers" [$net getName] [llength $group]]
+    incr slew_count
+  }
+}
+puts "clock pins over the slew target: [llength [concat {*}[dict values $slow_sinks]]], buffers: $slew_count"
+
 # clock nets whose driver stands far from its registers, as at the tree stage
 set far_distance 10.0
 set far_count 0
@@ -112,6 +166,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_clock_eco.spef
 read_spef $build/9_clock_eco.spef
 report_stage 9_clock_eco [concat [list "clock nets buffered at their registers: $far_count" \
+  "clock slew buffers: $slew_count" \
   "cells new, moved or resized: $moved, nets routed again: $rerouted"] [slack_lines func]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/9_clock_eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_clock_eco_hold.rpt
