@@ -90,3 +90,25 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # read data is loaded only at the synchronized acknowledge, so no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# bank views
+# these describe the bank's timing view, so they apply only where the bank is read as a
+# macro and not in the flat timing of both netlists
+if {[llength [get_lib_cells -quiet */btb_bank]]} {
+  # write_timing_model leaves the bank's own derates out of its checks, so they are given back
+  # as uncertainty on each bank's clock pin: the largest share of any input's check, from the
+  # bank timed alone at 0 to 320 ps. The view's clock edge is ideal, which makes the bank's
+  # capture clock early by about 5 ps, so hold gets that as well. A pin's uncertainty replaces
+  # the clock's, so 35 and 8 ps are included.
+  set bank_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+  set bank_margin [dict get {slow {23 27} typical {23 27} fast {14 16}} $bank_role]
+  set_clock_uncertainty -setup [expr {35 + [lindex $bank_margin 0]}] [get_pins u_bank*/clk]
+  set_clock_uncertainty -hold [expr {8 + [lindex $bank_margin 1]}] [get_pins u_bank*/clk]
+
+  # the view has one clock-to-output arc, the latest, so its early edge is derated further to
+  # reach the earliest. The late edge covers rsp_hit, whose net also loads logic inside the
+  # bank: the view drives the top from the bank's buffer without that wire, so the first top
+  # cell is given a faster edge than it gets.
+  set_timing_derate -early -cell_delay 0.92 [get_cells u_bank*]
+  set_timing_derate -late -cell_delay [dict get {slow 1.13 typical 1.13 fast 1.18} $bank_role] [get_cells u_bank*]
+}

@@ -93,15 +93,16 @@ finish-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 handoff-top: $(TOP)/handoff/btb_top.gds
 
-# the views are timed from the constraints without set_driving_cell, because write_timing_model
-# counts the clock port's driving cell into every arc
+# the views are timed from the constraints without set_driving_cell or set_load, because
+# write_timing_model counts the clock port's driving cell into every arc and the output load
+# into every clock-to-output arc
 $(BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 $(TOP)/views/btb_top.views.sdc: constraints/btb_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 # the top's abstract and timing views, one corner a session, for the chip's integration
 $(TOP)/views.stamp: flow/handoff.tcl $(TOP)/views/btb_top.views.sdc $(TOP)/final.odb $(btb_top_SHARED) FORCE
