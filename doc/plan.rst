@@ -264,6 +264,46 @@ width of the column itself at the estimated outline.
 The flat timing check across the hierarchy confirms that the two shares add
 up.
 
+Bank timing views
+~~~~~~~~~~~~~~~~~
+
+The top is timed with each bank as a macro of its Liberty view, written by
+``write_timing_model`` from the routed bank, one corner a session.
+Compared path by path with flat timing of both netlists (run 14), such a view
+is optimistic in four ways, and each has its correction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - term
+     - optimistic by
+     - correction
+   * - setup and hold checks taken at an ideal input edge
+     - up to 35 ps into the banks at SS
+     - views written at input transitions of 0 to 320 ps, their checks joined
+       into one table, and every input limited to 320 ps
+   * - the bank's own 5% OCV on its clock and data paths, left out of the checks
+     - 14 to 28 ps into the banks
+     - uncertainty on each bank's clock pin, the largest share of any input's
+       check with the bank timed alone: 23 ps setup and 27 ps hold at SS and TT,
+       14 and 16 ps at FF, on top of the clock's 35 and 8 ps
+   * - ``set_load`` of the bank's SDC counted into every clock-to-output arc,
+       and only the latest arc kept
+     - 15 to 19 ps of hold out of the banks
+     - views written without ``set_load``, and the banks' cells derated to 0.92
+       on the early edge
+   * - ``rsp_hit`` drives logic inside the bank as well as the pin, which the
+       view leaves out
+     - 24 to 27 ps of setup out of the banks
+     - the banks' cells derated to 1.13 (SS, TT) or 1.18 (FF) on the late
+       edge, until a bank run puts a buffer at that pin
+
+With these, the hierarchical timing of run 14's global-route database was
+pessimistic against flat timing by 0 to 10 ps on every crossing path timed.
+The corrections apply only where the bank is read as a macro, so flat timing
+reads the same constraints without them.
+
 Bank partition
 --------------
 
@@ -739,6 +779,13 @@ At 10 um of M5 the leaf's wire adds under 2 fF, so the leaf's slew is its
 own, about 20 ps for a dozen registers at SS.
 The stage after detailed routing that buffers such nets stays for what
 routing leaves, and its count is recorded with each run.
+That stage also gives a register whose clock pin is over 60 ps at SS on the
+routed parasitics a ``BUFx8`` beside it, shared with the same net's registers
+within 20 um.
+SS is read because the stage loads only SS and FF, and SS bounds the typical
+slew at which the target is set.
+In run 14 three registers on last-level nets that the builder had loaded with
+up to 46 fF were over (111.8 ps at SS for ``u_merge.bank_target[68]``).
 
 The port budgets count from the mean arrival of all the top's registers, and
 sign-off holds every port register within 5% of the period (58.8 ps) of it.
