@@ -306,6 +306,8 @@ $(ECO)/src/applied: $(ECO)/src.stamp
 	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src -p1 -s --no-backup-if-mismatch < $$patch; done
 	touch $@
 
+include flow/eco.mk
+
 # every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
 # hours long, so outside CI
 .PHONY: signoff

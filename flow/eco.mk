@@ -1,0 +1,118 @@
+ECO_BANK := $(ECO)/btb_bank
+ECO_RTL = $(ECO)/src/rtl/btb_pkg.sv $(sort $(wildcard $(ECO)/src/rtl/lib/*.sv)) $(sort $(wildcard $(ECO)/src/rtl/bank/*.sv))
+ECO_THREADS := 4
+
+.PHONY: eco-synth-bank eco-bank
+
+eco-synth-bank: $(ECO_BANK)/1_synth.v
+eco-bank: $(ECO_BANK)/final.gds $(ECO_BANK)/views/btb_bank.lef
+
+# synthesis of the patched bank with the base bank's settings, in a work folder of its own
+$(ECO_BANK)/synth.stamp: $(ECO)/src/applied $(ECO)/src.stamp flow/btb_bank/config.mk constraints/btb_bank.func.sdc FORCE
+	$(stamp)
+
+$(ECO_BANK)/1_synth.v: $(ECO_BANK)/synth.stamp
+	@start=$$(date +%s); \
+	$(call ORFS,btb_bank) WORK_HOME=$(CURDIR)/$(ECO_BANK)/orfs NUM_CORES=$(ECO_THREADS) clean_synth > /dev/null; \
+	$(call ORFS,btb_bank) WORK_HOME=$(CURDIR)/$(ECO_BANK)/orfs NUM_CORES=$(ECO_THREADS) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth > $(ECO_BANK)/1_synth.log 2>&1; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" > $(ECO_BANK)/1_synth.time
+	cp $(ECO_BANK)/orfs/results/asap7/btb_bank/base/1_2_yosys.v $@
+	cp $(ECO_BANK)/orfs/reports/asap7/btb_bank/base/synth_stat.txt $(ECO_BANK)/1_synth.rpt
+	@cat $(ECO_BANK)/1_synth.time
+
+ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# the base bank's results are read by their content and never remade from here
+ECO_BASE := $(BANK)/final.odb $(BANK)/final.v $(BANK)/final_slow.spef $(BANK)/final_fast.spef
+eco_stamp = @mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) $(ECO_BASE) > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# openroad step: level, name, script, environment; logs go to the level's ECO folder
+define eco_step
+	@mkdir -p $(ECO)/$(1)
+	@start=$$(date +%s); \
+	if ! LEVEL=$(1) $(4) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(ECO_THREADS) -exit $(3) \
+	  > $(ECO)/$(1)/$(2).log 2>&1; then tail -20 $(ECO)/$(1)/$(2).log; exit 1; fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(ECO)/$(1)/$(2).time
+	@cat $(ECO)/$(1)/$(2).time
+endef
+
+ECO_SHARED := flow/lib.tcl flow/scan_chains.tcl flow/btb_bank/settings.tcl constraints/btb_bank.func.sdc
+
+# functional patch, dead gates swept, new cells placed, clocked and stitched
+$(ECO_BANK)/patch.stamp: flow/eco/patch.py flow/eco/patch.tcl $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/1_patch.odb: $(ECO_BANK)/1_synth.v $(ECO_BANK)/patch.stamp
+	python3 flow/eco/patch.py --base $(BANK)/final.v --new $< --liberty $(ECO_LIBERTY) \
+	  --tcl $(ECO_BANK)/patch.tcl --report $(ECO_BANK)/patch.rpt
+	$(call eco_step,btb_bank,1_patch,flow/eco/patch.tcl,DATABASE=$(BANK)/final.odb DATABASE_OUT=$@ PATCH=$(ECO_BANK)/patch.tcl)
+
+# setup and hold on the base bank's extracted parasitics
+$(ECO_BANK)/repair.stamp: flow/eco/repair.tcl $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/2_repair.odb: $(ECO_BANK)/1_patch.odb $(ECO_BANK)/repair.stamp
+	$(call eco_step,btb_bank,2_repair,flow/eco/repair.tcl,DATABASE=$< DATABASE_OUT=$@ BASE=$(BANK)/final)
+
+# the changed nets routed again, then antennas
+$(ECO_BANK)/route.stamp: flow/eco/route.tcl $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/3_route.odb: $(ECO_BANK)/2_repair.odb $(ECO_BANK)/route.stamp
+	$(call eco_step,btb_bank,3_route,flow/eco/route.tcl,DATABASE=$< DATABASE_OUT=$@ BASE_NETS=$(ECO_BANK)/base_nets.txt)
+
+# fill, final database, netlist and parasitics, as the base bank's finish
+$(ECO_BANK)/finish.stamp: flow/finish.tcl $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/final.odb: $(ECO_BANK)/3_route.odb $(ECO_BANK)/finish.stamp
+	$(call eco_step,btb_bank,4_finish,flow/finish.tcl,DATABASE=$< DATABASE_OUT=$@)
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_BANK)/klayout.lyt --lef-files $(btb_bank_LEFS) --reference-dir $(ECO_BANK)
+	@start=$$(date +%s); \
+	if ! GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=btb_bank \
+	  -rd in_def=$(ECO_BANK)/final.def -rd in_files="$(btb_bank_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(ECO_BANK)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_BANK)/5_gds.log 2>&1; then tail -20 $(ECO_BANK)/5_gds.log; rm -f $@; exit 1; fi; \
+	echo "5_gds $$(( $$(date +%s) - start )) s" > $(ECO_BANK)/5_gds.time
+	@cat $(ECO_BANK)/5_gds.time
+
+# abstract and timing views, one corner a session
+$(ECO_BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_BANK)/views.stamp: flow/handoff.tcl $(ECO_BANK)/views/btb_bank.views.sdc $(ECO_BANK)/final.odb $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/views/btb_bank.lef: $(ECO_BANK)/views.stamp
+	$(call eco_step,btb_bank,6_views_slow,flow/handoff.tcl,DATABASE=$(ECO_BANK)/final.odb VIEW_CORNER=slow VIEWS=$(@D) SDC=$(ECO_BANK)/views/btb_bank.views.sdc)
+	$(call eco_step,btb_bank,6_views_typical,flow/handoff.tcl,DATABASE=$(ECO_BANK)/final.odb VIEW_CORNER=typical VIEWS=$(@D) SDC=$(ECO_BANK)/views/btb_bank.views.sdc)
+	$(call eco_step,btb_bank,6_views_fast,flow/handoff.tcl,DATABASE=$(ECO_BANK)/final.odb VIEW_CORNER=fast VIEWS=$(@D) SDC=$(ECO_BANK)/views/btb_bank.views.sdc)
+
+# the unchanged base top on the ECO bank's views, retimed and repaired only where they break a path
+ECO_TOP := $(ECO)/btb_top
+ECO_TOP_BASE := $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/top.stamp: flow/eco/top.tcl flow/lib.tcl flow/btb_top/settings.tcl constraints/btb_top.func.sdc \
+  $(ECO_BANK)/views/btb_bank.lef FORCE
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) $(ECO_TOP_BASE) \
+	  $(ECO_BANK)/views/btb_bank_slow.lib $(ECO_BANK)/views/btb_bank_fast.lib $(ECO_BANK)/final.gds > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/top.stamp
+	$(call eco_step,btb_top,1_retime,flow/eco/top.tcl,DATABASE=$(TOP)/final.odb DATABASE_OUT=$@ BANK_VIEWS=$(ECO_BANK)/views)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_TOP)/klayout.lyt --lef-files $(KIT_LEFS) $(ECO_BANK)/views/btb_bank.lef --reference-dir $(ECO_TOP)
+	@start=$$(date +%s); \
+	if ! GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=btb_top \
+	  -rd in_def=$(ECO_TOP)/final.def -rd in_files="$(KIT_GDS) $(ECO_BANK)/final.gds" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_TOP)/2_gds.log 2>&1; then tail -20 $(ECO_TOP)/2_gds.log; rm -f $@; exit 1; fi; \
+	echo "2_gds $$(( $$(date +%s) - start )) s" > $(ECO_TOP)/2_gds.time
+	@cat $(ECO_TOP)/2_gds.time

@@ -1,0 +1,66 @@
+Run 17: the ECO on the routed bank
+==================================
+
+The denied count and forced walker slot of ``eco/rtl.patch`` were put into a
+copy of run 10's signed-off bank by ``make eco-bank`` (``flow/eco.mk`` and
+``flow/eco/``). The patched RTL is synthesised with the base settings, and
+``flow/eco/patch.py`` compares the two netlists by simulation from the same
+register, macro and port values. Of 3,870 endpoints, 392 differ (the four
+macros' address, enable and write inputs, the compare stage's valid, the
+update engine, the walker and the update buffer). Most of them are mended by
+moving 204 base pins from the old grant signals to the new ones and by
+rewiring 188 base gates in place, so that only 36 gates and the five count
+flops are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 17
+   * - cells added (patch, hold repair)
+     - --
+     - 41, 4
+   * - cells moved, resized, removed
+     - --
+     - 0, 0, 4
+   * - nets routed again
+     - --
+     - 271
+   * - chain 0 length
+     - 813
+     - 818
+   * - setup WNS, func SS (sign-off)
+     - +68.8 ps
+     - +34.3 ps
+   * - hold WNS, func FF (sign-off)
+     - +11.6 ps
+     - +12.2 ps
+   * - detailed route on 4 threads
+     - --
+     - 42 minutes
+
+The new flops hang on ``clknet_leaf_59_clk_regs``, the nearest leaf of the
+ungated tree, whose nearest flop stands 37 um from them, and follow
+``u_plru.g_group[14].g_row[9].row[4]`` in chain 0. Setup now ends at the tag
+macro's write data through the count (``u_grant.denied[0]`` to
+``g_upper.u_tag1.u_macro/wd_in[21]``).
+
+Sign-off, with a stand-in for the ECO's design file and the base testbench,
+passed equiv, rtl, frozen (cells added plus moved 45), slack, clocks,
+electrical, sdc, constrained and crossings. It failed routing, LVS and
+parasitics: 45 of the new nets had no wires::
+
+   fail opens: 45 of 32009 signal nets open: eco_net_56 (_26267_/A1 on M1 at 40.959 64.413 um does not reach _26260_/A) ...
+
+The global router's incremental mode guides only nets that are made inside
+its window, and the patch had made these in earlier sessions, so the
+detailed router skipped them. Joining their pins again inside the window did
+not help. The route step now rebuilds every changed net inside the window
+under its own name, which gave guides in a trial on the repaired database.
+The step has not been run to the end with that change, so the figures above
+rest on the layout with the 45 open nets, and their slack leaves out those
+nets' wires. The base testbench fails on the ECO RTL, as expected before the
+ECO testbench lands (forced slots raise replays that its model does not
+predict). DRC, IR drop, gatesim, coverage, mutants and the sweep goal were
+not run.
