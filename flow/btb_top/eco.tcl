@@ -8,7 +8,11 @@ set build [file dirname $::env(DATABASE_OUT)]
 set ::clock_tree_built 1
 load_stage $::env(DATABASE) func
 set block [ord::get_db_block]
+
+# the port delays count from the register at the mean clock arrival, which the constraints
+# pick when they are read, so they are read again once the routed parasitics are in
 read_spef [file rootname $::env(DATABASE)].spef
+read_sdc constraints/btb_top.func.sdc
 
 proc cell_states {} {
   set states {}
@@ -123,6 +127,25 @@ report_stage 9_clock_eco_before_repair [slack_lines func]
 repair_setup
 repair_hold [expr {$hold_margin + 4}]
 
+# hold repair can leave a few endpoints short (run 15: one scan input 0.4 ps at FF in sign-off),
+# so each endpoint still within 2 ps of a miss gets a buffer in front of its pin. Func and
+# shift are timed by their own case analysis.
+set mended 0
+foreach state {0 1} {
+  set_case_analysis $state [get_ports {scan_en test_mode}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $load] \
+      -buffer_name holdeco_$mended -net_name net_holdeco_$mended
+    puts [format "%s: hold %.1f ps with scan_en %d, buffer in front" $load [get_property $path slack] $state]
+    incr mended
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "endpoints given a buffer after hold repair: $mended"
+
 # only new and resized cells move, and every net of a moved cell or with new pins is routed again
 dict for {inst state} $states {
   if {[lindex $state 0] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -165,8 +188,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_clock_eco.spef
 read_spef $build/9_clock_eco.spef
+read_sdc constraints/btb_top.func.sdc
 report_stage 9_clock_eco [concat [list "clock nets buffered at their registers: $far_count" \
-  "clock slew buffers: $slew_count" \
+  "clock slew buffers: $slew_count" "endpoints given a buffer after hold repair: $mended" \
   "cells new, moved or resized: $moved, nets routed again: $rerouted"] [slack_lines func]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/9_clock_eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_clock_eco_hold.rpt
