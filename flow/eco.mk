@@ -81,7 +81,7 @@ $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb
 # abstract and timing views, one corner a session
 $(ECO_BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 $(ECO_BANK)/views.stamp: flow/handoff.tcl $(ECO_BANK)/views/btb_bank.views.sdc $(ECO_BANK)/final.odb $(ECO_SHARED) FORCE
 	$(eco_stamp)
