@@ -24,6 +24,10 @@ read_sdc constraints/btb_top.func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(DATABASE)]_$corner.spef
 }
+
+# the port delays count from the register at the mean clock arrival, which the constraints
+# pick when they are read, so they are read again with the parasitics in
+read_sdc constraints/btb_top.func.sdc
 set block [ord::get_db_block]
 
 set before [slack_lines func]
@@ -112,6 +116,7 @@ foreach corner {slow typical fast} {
 foreach corner {slow fast} {
   read_spef -corner $corner ${stem}_$corner.spef
 }
+read_sdc constraints/btb_top.func.sdc
 report_stage final [concat [list "repaired: $repaired" "with the ECO bank's views, before repair"] $before \
   [list "final"] [slack_lines func]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/final_paths.rpt
