@@ -254,17 +254,23 @@ scan-sim-fails: $(BANK)/6_place.odb
 	@grep '^chain .* FAIL' build/scan_sim_fault/out/run.log
 
 # flat timing of the routed top with the bank's netlist and parasitics in each copy, one corner a session
-.PHONY: flat-timing
+FLAT_TOP ?= $(TOP)
+FLAT_BANK ?= $(BANK)
+FLAT_OUT ?= build/flat_timing
+.PHONY: flat-timing flat-timing-eco
 flat-timing:
-	@mkdir -p build/flat_timing
+	@mkdir -p $(FLAT_OUT)
 	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner PARASITICS=spef TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v \
-	    TOP_SPEF=$(TOP)/final_$$corner.spef BANK_SPEF=$(BANK)/final_$$corner.spef SDC=constraints/btb_top.func.sdc \
-	    REPORT=build/flat_timing/$$corner.rpt \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat_timing/$$corner.log 2>&1 || status=1; \
-	  grep -q "^PASS flat timing $$corner" build/flat_timing/$$corner.log || status=1; \
-	  grep -E '^(PASS|FAIL) flat timing' build/flat_timing/$$corner.log || tail -5 build/flat_timing/$$corner.log; \
+	  CORNER=$$corner PARASITICS=spef TOP_NETLIST=$(FLAT_TOP)/final.v BANK_NETLIST=$(FLAT_BANK)/final.v \
+	    TOP_SPEF=$(FLAT_TOP)/final_$$corner.spef BANK_SPEF=$(FLAT_BANK)/final_$$corner.spef SDC=constraints/btb_top.func.sdc \
+	    REPORT=$(FLAT_OUT)/$$corner.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -q "^PASS flat timing $$corner" $(FLAT_OUT)/$$corner.log || status=1; \
+	  grep -E '^(PASS|FAIL) flat timing' $(FLAT_OUT)/$$corner.log || tail -5 $(FLAT_OUT)/$$corner.log; \
 	done; exit $$status
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO)/btb_top FLAT_BANK=$(ECO)/btb_bank FLAT_OUT=build/flat_timing_eco
 
 # clock arrival at each level's port registers, by interface, from the final netlist and parasitics
 .PHONY: port-clock port-clock-fails
@@ -311,8 +317,11 @@ include flow/eco.mk
 # every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
 # hours long, so outside CI
 .PHONY: signoff
-signoff: handoff-bank handoff-top
+signoff: handoff
 	signoff run signoff/btb_bank.toml --record
 	signoff run signoff/btb_top.toml --record
-	$(MAKE) --no-print-directory flat-timing port-clock xcheck check-floorplan-bank check-floorplan-top
+	signoff run signoff/btb_bank_eco.toml --record --out build/signoff/btb_bank_eco
+	signoff run signoff/btb_top_eco.toml --record --out build/signoff/btb_top_eco
+	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final
+	LEVEL=btb_bank DATABASE=$(ECO)/btb_bank/final.odb scripts/scan_shift.sh build/scan_sim/btb_bank_eco

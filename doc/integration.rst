@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Dschang-BTB is delivered as one hard block, ``btb_top``, which contains the
-four bank partitions ``btb_bank``.
+Dschang-BTB is delivered as one hard block, ``btb_top``, which contains four
+copies of the bank partition ``btb_bank``.
 One block is placed beside each core's fetch unit, with fetch to the west and
 the target queue to the east.
 It is delivered in two revisions.
@@ -12,11 +12,15 @@ under saturation.
 Both are signed off against the same limits, and the chip uses one of them.
 The ports and registers are defined in the Interface specification, and the
 sizes, budgets and clocking are derived in the Design plan.
+Figures below are from the sign-off of the base revision's run 15 (top) and
+run 10 (bank) unless stated otherwise.
 
 Views
 -----
 
-Every view below is delivered for both revisions.
+``make handoff`` builds every view below for both revisions and both levels.
+The base revision's files are under ``build/btb_bank/handoff`` and
+``build/btb_top/handoff``, the ECO revision's under ``build/eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,65 +29,167 @@ Every view below is delivered for both revisions.
    * - view
      - contents
    * - GDS
-     - layout of ``btb_top`` with the four banks and all macros merged
+     - layout of the level with every macro merged (``btb_top.gds`` holds the
+       four banks)
    * - LEF
-     - abstract of ``btb_top`` with its outline, pins on their edges and
-       routing obstructions
+     - abstract of the level: outline, pins with their layers, supply pins
+       and routing obstructions
    * - Liberty
-     - timing model of ``btb_top`` at SS (0.63 V, 100 C) and at FF
+     - timing model at SS (0.63 V, 100 C), TT and FF, each written in an
+       OpenROAD session of its own from the routed database and extracted
+       parasitics
    * - netlist
-     - Verilog of ``btb_top`` and ``btb_bank`` after scan stitching
+     - Verilog after scan stitching and layout, fill and tap cells left out
    * - SPEF
-     - parasitics of each level, for each corner
+     - extracted parasitics for SS, TT and FF (the kit has one rule set, so the
+       three files are equal)
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - routed databases
-     - the OpenROAD databases of ``btb_bank`` and ``btb_top``
+     - the ``func`` and ``shift`` constraints of the level
+   * - database
+     - the routed OpenROAD database of the level
 
-The ECO revision changes only the banks, so its ``btb_top`` differs from the
-base revision in the bank views and in the scan chain lengths.
+Every Liberty view is timed from the level's ``func`` constraints without
+``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would
+count both into every arc.
 
-Placement
----------
+The top
+-------
 
-The outline is about 505 by 252 um, derived from the cell estimates.
-It is fixed from measured areas at RTL freeze, and the delivered LEF is the
-reference.
+The outline is 548.64 by 276.48 um (151,688 um2).
 The block is placed R0 or MX, so that lookups face fetch and predictions face
 the target queue.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 12 76
 
    * - edge
+     - layer
      - pins
    * - west
-     - ``lookup_*``
+     - M4
+     - ``lookup_valid_0/1``, ``lookup_addr_0/1`` (48 bits each)
    * - east
-     - ``pred_*``
+     - M4
+     - ``pred_*`` of both slots
    * - south
+     - M5
      - ``upd_*``, ``ctx_*``, ``clk``, ``rst_n``
    * - north
-     - ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - ``cfg_*``, ``cfg_clk``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
 
-The block routes signals on M1 to M7 and carries power on M8 and M9, so chip
-signals are routed around it.
-Every output is driven by a register and every input is captured by one, and
-the chip must meet the port budgets given in the Design plan (section "Port
-budgets") from its side.
-Those budgets count from the mean clock arrival at the block's port registers.
+Signals are routed on M2 to M7 inside the block.
+``VDD`` and ``VSS`` are M9 straps across the whole block, and the chip's grid
+lands on them.
+Chip signals are routed around the block or above M7.
+
+The bank partition
+------------------
+
+The bank is 168.048 by 106.38 um and is placed four times inside the top.
+It is delivered because the top's views and GDS are built from it, and it is
+never placed by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``req_*``, ``upd_*`` inputs, ``sweep_start``, ``sweep_clear``,
+       ``sweep_mask``, ``sweep_dead``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:0]``
+   * - east
+     - M4
+     - ``rsp_*``, ``upd_credit``, ``sweep_done``, ``scan_out[3:0]``
+   * - north
+     - M5
+     - ``clk``
+   * - top
+     - M6
+     - ``VDD``, ``VSS`` straps, joined from the top's M7
+
+Every bank input is captured by a register beside its pin and every output is
+driven by one.
+The bank's Liberty assumes that the top takes 764 ps (65% of the period) of
+each crossing for its own register, its logic and the wire, so each input
+and output of the bank is constrained at 764 ps from the mean clock arrival
+at the bank's registers in ``func``, and at 6.5 ns in ``shift``.
+The views hold checks at input transitions from 0 to 320 ps, and each input
+is limited to 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean clock arrival at the bank's registers, from its ``clk`` pin (ps)
+     - SS
+     - TT
+     - FF
+   * - run 10
+     - 229.9
+     - 174.4
+     - 142.6
+
+The top's constraints give back what the view leaves out (the bank's own OCV
+as uncertainty on each bank's clock pin, and derates on the bank instances
+for the spread of its clock-to-output arcs), as the Design plan derives in
+section "Bank timing views".
 
 Clocks
 ------
 
-``clk`` runs at 850 MHz and ``cfg_clk`` at 100 MHz, with no phase relation
-between them.
-Both clocks run at 100 MHz in shift mode.
+``clk`` runs at 850 MHz (1,176 ps) and ``cfg_clk`` at 100 MHz, with no phase
+relation between them.
 The block synchronizes every crossing between them itself.
-Its clock insertion delay is given in its Liberty view, and the chip's clock
-tree is balanced against it.
-The block assumes 35 ps of setup uncertainty and 8 ps of hold uncertainty.
+The chip's tree is balanced against the block's insertion delay, the mean
+clock arrival at the top's registers from the ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion of ``clk`` (ps), run 15
+     - SS
+     - TT
+     - FF
+   * - mean at the top's registers
+     - 398.1
+     - 310.5
+     - 260.9
+
+The block assumes 35 ps of setup and 8 ps of hold uncertainty at its pins.
+The port registers sit within 58.8 ps (5% of the period) of the mean: the
+widest spread in run 15 was 55.7 ps at SS.
+
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - mode
+     - constraints
+   * - ``func``
+     - ``clk`` at 1,176 ps and ``cfg_clk`` at 10 ns, ``scan_en`` and
+       ``test_mode`` held at 0. Input and output delays count from the mean
+       clock arrival at the block's registers: lookup inputs 530 ps,
+       context switch 470 ps, update inputs 640 ps, ``upd_ready`` 640 ps,
+       predictions 590 ps, minimum 0 ps. The register port has 4 ns each way
+       on ``cfg_clk``. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+       every output carries 5 fF.
+   * - ``shift``
+     - both clocks at 10 ns, ``scan_en`` and ``test_mode`` held at 1, 4 ns
+       each way on every port
+   * - both
+     - the two clocks are asynchronous; the register port's request, address
+       and data into ``clk`` and the acknowledge and read data back are each
+       bounded by ``set_max_delay`` of one ``clk`` period and have no hold
+       check, because they are used only after a two-flop synchronizer
 
 Resets
 ------
@@ -113,7 +219,8 @@ Fetch and retire must keep these rules.
 * A prediction returns six cycles after its lookup.
   A slot returned with ``pred_replay_N`` high was not looked up and must be
   presented again.
-  This happens to slot 1 when both slots name one bank.
+  This happens to slot 1 when both slots name one bank, and in the ECO
+  revision to either slot when a bank forces a walker slot.
 * ``upd_valid`` and every ``upd_*`` field are held until the update is
   accepted, in a cycle in which ``upd_ready`` is high.
   ``upd_ready`` can stay low for a long time, because one full bank holds
@@ -134,47 +241,91 @@ The block has one supply, connected where the chip's grid lands on the top's
 M9 straps, and those landing points must be at most 50 um apart along each
 strap.
 The block's 3% of static IR drop (2% at the top and 1% in a bank) is counted
-from those points.
-The chip's own drop up to them is outside the block's share.
-The 18 macros are taken at 4 mW each, or 72 mW in all, and cell power will be
-given from the workload run's activity once it has been measured.
+from those points; sign-off measured 0.97% at the top (run 15) and 0.48% in
+the bank (run 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT, workload activity (mW)
+     - total
+     - macros
+     - leakage
+   * - ``btb_bank``, run 10
+     - 28.6
+     - 25.8
+     - 0.59
+   * - ``btb_top``, run 15
+     - 132.9
+     - 127.3
+     - 0.32
+
+Both figures rest on the macro's typical-only Liberty view, so they are
+estimates.
+Leakage at SS is several times the TT figure.
 
 Scan and test
 -------------
 
-The block has 20 full-scan chains, four in each bank and four at the top.
-Chains 0 to 18 are clocked by ``clk`` and chain 19 by ``cfg_clk``.
+The block has 20 full-scan chains.
+``scan_in[4b+k]`` and ``scan_out[4b+k]`` are chain k of bank b, and chains 16
+to 18 belong to the top's ``clk`` registers and chain 19 to its ``cfg_clk``
+registers.
 Shift mode has ``scan_en`` and ``test_mode`` high and both clocks at
 100 MHz, and ``test_mode`` holds every clock gate open.
 The scan flops invert, so a chain's output is inverted when its length is
 odd.
-The chain lengths are given with each revision's netlist, and they differ
-between revisions.
 The macros are not in the chains.
 
-Known limits
-------------
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - base revision
+     - ECO revision
+   * - 0 of each bank
+     - 813
+     - 818
+   * - 1, 2, 3 of each bank
+     - 812, 813, 812
+     - 812, 813, 812
+   * - 16, 17, 18
+     - 1,209 each
+     - 1,209 each
+   * - 19
+     - 80
+     - 80
+
+Estimates
+---------
 
 * The macro's Liberty view is typical only.
-  The block's SS timing uses that view derated by 40% late and 10% early, so
-  the slow-corner margins around the macros are estimates.
-* The outline and the power rest on the cell estimates, and the stage
-  budgets on the macro's view, until measured figures replace them.
-  They are marked as estimates in the Design plan.
-* The top's IR-drop check with the banks' load has not been run yet.
-* In the base revision a bank that receives a lookup or an update in every
-  cycle gives the walker no slot, so a pass can stall, and a recycled
-  context gets no hits until it ends.
+  The block's SS and FF timing uses that view derated by 40% late and 10%
+  early, so every margin of a path that starts or ends at a macro is an
+  estimate, and so is the macro power.
+* The bank's timing views carry the corrections that the Design plan
+  derives, which were measured against flat timing of run 14's global-route
+  database.
+  ``make flat-timing`` times both netlists together on the final databases
+  and is the reference for the crossings.
 
 ECO revision and fetch
 ----------------------
 
-In the ECO revision, while a pass runs, a bank whose slot has been taken by
-lookups and updates for 16 cycles grants the walker.
+The ECO revision changes only the banks' slot grant, and the top's layout is
+the base revision's.
+While a pass runs, a bank whose slot has been taken by lookups and updates for
+16 cycles grants the walker.
 A lookup refused in this way returns with ``pred_replay_N`` high and
 ``pred_hit_N`` low, in either slot, so fetch sees replays on slot 0 as well.
 A bank refuses at most 512 lookups in a pass (256 in a clearing pass), and at
 most one in 17 cycles.
 Outside a pass, and while the walker finds idle slots, nothing changes.
 In return every bank finishes a pass within 8,707 cycles under full load,
-against the 9,000 cycles required.
+against the 9,000 cycles required; the testbench measured 8,707 with a lookup
+and a waiting update in every cycle.
+The ECO bank adds five flops to chain 0 of each bank, and its views replace
+the base bank's at the top.
+In the base revision a bank that receives a lookup or an update in every
+cycle gives the walker no slot, so a pass can stall, and a recycled context
+gets no hits until it ends.

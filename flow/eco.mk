@@ -116,3 +116,40 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb
 	  > $(ECO_TOP)/2_gds.log 2>&1; then tail -20 $(ECO_TOP)/2_gds.log; rm -f $@; exit 1; fi; \
 	echo "2_gds $$(( $$(date +%s) - start )) s" > $(ECO_TOP)/2_gds.time
 	@cat $(ECO_TOP)/2_gds.time
+
+# the ECO top's views: flow/handoff.tcl reads the bank's views from build/btb_bank/views, so it
+# runs from a folder of links in which that path is the ECO bank's views
+$(ECO_TOP)/views/btb_top.lef: $(ECO_TOP)/final.odb $(ECO_BANK)/views/btb_bank.lef flow/handoff.tcl $(TOP)/views/btb_top.views.sdc
+	rm -rf $(ECO_TOP)/root && mkdir -p $(ECO_TOP)/root/build/btb_bank $(@D)
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO_TOP)/root/
+	ln -s $(CURDIR)/$(ECO_BANK)/views $(ECO_TOP)/root/build/btb_bank/views
+	for corner in slow typical fast; do \
+	  if ! (cd $(ECO_TOP)/root && LEVEL=btb_top DATABASE=$(CURDIR)/$(ECO_TOP)/final.odb VIEW_CORNER=$$corner \
+	    VIEWS=$(CURDIR)/$(@D) SDC=$(CURDIR)/$(TOP)/views/btb_top.views.sdc QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/handoff.tcl > $(CURDIR)/$(ECO_TOP)/3_views_$$corner.log 2>&1); then \
+	    tail -20 $(ECO_TOP)/3_views_$$corner.log; exit 1; fi; \
+	done
+
+# hand-off of the ECO revision, as the base revision's
+.PHONY: eco-handoff handoff
+eco-handoff: $(ECO_BANK)/handoff/btb_bank.gds $(ECO_TOP)/handoff/btb_top.gds
+
+$(ECO_BANK)/handoff/btb_bank.gds: $(ECO_BANK)/final.gds $(ECO_BANK)/views/btb_bank.lef
+	@mkdir -p $(@D)
+	cp $(ECO_BANK)/final.odb $(@D)/btb_bank.odb
+	cp $(ECO_BANK)/final.v $(@D)/btb_bank.v
+	for corner in slow typical fast; do cp $(ECO_BANK)/final_$$corner.spef $(@D)/btb_bank_$$corner.spef; \
+	  cp $(ECO_BANK)/views/btb_bank_$$corner.lib $(@D)/; done
+	cp $(ECO_BANK)/views/btb_bank.lef constraints/btb_bank.func.sdc constraints/btb_bank.shift.sdc $(@D)/
+	cp $< $@
+
+$(ECO_TOP)/handoff/btb_top.gds: $(ECO_TOP)/final.gds $(ECO_TOP)/views/btb_top.lef
+	@mkdir -p $(@D)
+	cp $(ECO_TOP)/final.odb $(@D)/btb_top.odb
+	cp $(ECO_TOP)/final.v $(@D)/btb_top.v
+	for corner in slow typical fast; do cp $(ECO_TOP)/final_$$corner.spef $(@D)/btb_top_$$corner.spef; \
+	  cp $(ECO_TOP)/views/btb_top_$$corner.lib $(@D)/; done
+	cp $(ECO_TOP)/views/btb_top.lef constraints/btb_top.func.sdc constraints/btb_top.shift.sdc $(@D)/
+	cp $< $@
+
+handoff: handoff-bank handoff-top eco-handoff
