@@ -147,12 +147,16 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "endpoints given a buffer after hold repair: $mended"
 
 # only new and resized cells move, and every net of a moved cell or with new pins is routed again
+set locked {}
 dict for {inst state} $states {
-  if {[lindex $state 0] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  if {[lindex $state 0] eq "PLACED" && [[$inst getMaster] getName] eq [lindex $state 2]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-dict for {inst state} $states {
-  if {[lindex $state 0] eq "PLACED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
