@@ -15,6 +15,8 @@ btb_bank_GLOBAL_ROUTE := flow/global_route.tcl
 btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
 btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
+btb_bank_ROUTED := $(BANK)/9_clock_eco.odb
+btb_top_ROUTED := $(TOP)/9_hold_eco.odb
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
 
@@ -48,7 +50,7 @@ $$($(1)_DIR)/9_clock_eco.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/clock_eco.st
 # fill, final database, DEF, netlist and parasitics
 $$($(1)_DIR)/finish.stamp: flow/finish.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
 	$$(stamp)
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/9_clock_eco.odb $$($(1)_DIR)/finish.stamp
+$$($(1)_DIR)/final.odb: $$($(1)_ROUTED) $$($(1)_DIR)/finish.stamp
 	$$(call stage,$(1),10_finish,flow/finish.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
 # the technology file names its LEFs relative to the DEF's folder; streamed from elsewhere,
@@ -64,6 +66,13 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb
 	echo "10_gds $$$$(( $$$$(date +%s) - start )) s" > $$($(1)_DIR)/10_gds.time
 	@cat $$($(1)_DIR)/10_gds.time
 endef
+
+# the top's last hold endpoints, each given a buffer on the routed database
+$(TOP)/hold_eco.stamp: flow/btb_top/hold_eco.tcl flow/btb_top/route_retry.tcl constraints/btb_top.func.sdc $(btb_top_SHARED) FORCE
+	$(stamp)
+
+$(TOP)/9_hold_eco.odb: $(TOP)/9_clock_eco.odb $(TOP)/hold_eco.stamp
+	$(call stage,btb_top,9_hold_eco,flow/btb_top/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 $(eval $(call backend,btb_bank))
 $(eval $(call backend,btb_top))

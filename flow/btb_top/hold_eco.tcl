@@ -1,0 +1,78 @@
+source flow/lib.tcl
+source flow/btb_top/route_retry.tcl
+
+set build [file dirname $::env(DATABASE_OUT)]
+
+set ::clock_tree_built 1
+load_stage $::env(DATABASE) func
+set block [ord::get_db_block]
+read_spef [file rootname $::env(DATABASE)].spef
+read_sdc constraints/btb_top.func.sdc
+set before [slack_lines func]
+
+set states {}
+foreach inst [$block getInsts] {
+  dict set states $inst [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# routing the post-route repair moves clock and data arrivals by a few ps (run 15: two scan
+# inputs 1.6 and 0.1 ps short at FF), so every endpoint of either mode still within 2 ps of a
+# hold miss on the routed parasitics gets a buffer in front of its pin
+set mended 0
+foreach state {0 1} {
+  set_case_analysis $state [get_ports {scan_en test_mode}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $load] \
+      -buffer_name holdfix_$mended -net_name net_holdfix_$mended
+    puts [format "%s: hold %.1f ps with scan_en %d, buffer in front" $load [get_property $path slack] $state]
+    incr mended
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "endpoints given a buffer: $mended"
+
+# only the new buffers move, and the nets of their pins are routed again
+set locked {}
+dict for {inst state} $states {
+  if {[lindex $state 0] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $states $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $build/9_hold_eco_congestion.rpt
+if {$mended} {
+  detailed_route -output_drc $build/9_hold_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/9_hold_eco_antennas.rpt
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(DATABASE_OUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/9_hold_eco.spef
+read_spef $build/9_hold_eco.spef
+read_sdc constraints/btb_top.func.sdc
+report_stage 9_hold_eco [concat [list "before"] $before \
+  [list "endpoints given a buffer: $mended, nets routed again: $rerouted"] [slack_lines func]]
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_hold_eco_hold.rpt
