@@ -26,6 +26,15 @@ repair_design_all
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# the patch's own nets have no wires in the base parasitics, which left the denied count's
+# fanout to the macros' write data 104 ps short once routed, so setup is repaired again on
+# placement estimates for every net, and hold on the base parasitics
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BASE)_$corner.spef
+}
 unset_dont_touch $clock_gates
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
