@@ -44,7 +44,7 @@ index c411e88..de286ba 100644
      .request_set    (req_set_q),
      .request_tag    (req_tag_q),
 diff --git a/rtl/bank/btb_bank_grant.sv b/rtl/bank/btb_bank_grant.sv
-index 64a06ea..dadd9d1 100644
+index 64a06ea..7fee6a7 100644
 --- a/rtl/bank/btb_bank_grant.sv
 +++ b/rtl/bank/btb_bank_grant.sv
 @@ -3,6 +3,9 @@ module btb_bank_grant
@@ -73,7 +73,7 @@ index 64a06ea..dadd9d1 100644
    output logic                               update_grant,
    output logic                               walker_grant,
    output logic                               tag_enable,
-@@ -28,34 +34,53 @@ module btb_bank_grant
+@@ -28,34 +34,69 @@ module btb_bank_grant
    output logic [HALVES-1:0][MACRO_WIDTH-1:0] data_wdata
  );
  
@@ -88,17 +88,33 @@ index 64a06ea..dadd9d1 100644
 +  logic                                  update_write;
 +  logic                                  walker_data;
 +  logic [4:0]                            denied;
++  logic [4:0]                            denied_next;
++  logic                                  denied_full;
 +
-+  // denied count, held at the limit until the walker gets a slot
-+  always_ff @(posedge clk) begin
-+    if (reset | walker_start | ~walker_busy | walker_grant) begin
-+      denied <= '0;
++  // denied count, held at the limit until the walker gets a slot. Reaching the limit is
++  // registered on its own, because the forced slot steers the macros' write data and a
++  // compare of the count in front of it missed setup by 104 ps.
++  always_comb begin
++    if (walker_start | ~walker_busy | walker_grant) begin
++      denied_next = '0;
 +    end else if (denied != DENIED_LIMIT) begin
-+      denied <= denied + 5'd1;
++      denied_next = denied + 5'd1;
++    end else begin
++      denied_next = denied;
 +    end
 +  end
 +
-+  assign walker_force = walker_request & (denied == DENIED_LIMIT);
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      denied <= '0;
++      denied_full <= 1'b0;
++    end else begin
++      denied <= denied_next;
++      denied_full <= denied_next == DENIED_LIMIT;
++    end
++  end
++
++  assign walker_force = walker_request & denied_full;
  
    // slot priority
    assign update_request = update_read_request | update_write_request;
