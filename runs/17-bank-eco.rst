@@ -64,3 +64,63 @@ nets' wires. The base testbench fails on the ECO RTL, as expected before the
 ECO testbench lands (forced slots raise replays that its model does not
 predict). DRC, IR drop, gatesim, coverage, mutants and the sweep goal were
 not run.
+
+Second run (17b): complete routing
+----------------------------------
+
+With the route step rebuilding each changed net inside the router's window,
+every net was routed (sign-off ``routing``, ``lvs`` and ``parasitics`` pass),
+and the ECO testbench and design files were in place. Sign-off of
+``signoff/btb_bank_eco.toml`` passed 28 items (equiv, rtl, frozen, bench,
+gatesim, coverage, mutants, electrical, clocks, DRC, LVS, IR drop 0.48%,
+goals) and failed two::
+
+   FAIL  slack  fail setup/func/SS: -0.1045 ns (at least 0), u_grant.denied[0]$_SDFFE_PP0P_/QN
+                to g_upper.u_tag1.u_macro/wd_in[21]; 81 of 6888 endpoints miss, by 5.25 ns in all
+   FAIL  record (no btb_bank_eco rows in runs/signoff.csv yet)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 10
+     - run 17b
+   * - setup, func SS
+     - +68.8 ps
+     - -104.5 ps
+   * - hold, func FF
+     - +11.6 ps
+     - +12.2 ps
+   * - cells added, moved, removed, resized
+     - --
+     - 45, 0, 4, 0
+   * - nets rerouted (sign-off)
+     - --
+     - 159
+   * - sweep_cycles (bench, one bank loaded in every cycle)
+     - --
+     - 8,707
+   * - power at TT
+     - 28.58 mW
+     - 28.59 mW
+
+The path runs from the count's first bit through its compare (``AND4``,
+``AND3``), the forced-slot logic and the update write's 62-load buffer into
+the tag macro's write data, whose clock is 1.03 ns earlier than the
+count's. The repair step had timed it with the patch's nets unloaded, because
+they have no wires in the base parasitics.
+
+Two changes followed. The repair step repairs setup again on placement
+estimates of every net (ada4a7d). The ECO RTL registers the count's limit on
+its own flop, loaded from the count's next value (0bb3fc6), so the forced slot
+comes from a register; the grant is the same in every cycle, and the ECO
+bench passes on it with sweep_cycles 8,707.
+
+Third and fourth runs (17c, 17d)
+--------------------------------
+
+17c (the repair change alone) was stopped in routing when the RTL change was
+made. 17d, with both, was routed with setup +20.5 ps at SS and hold -0.3 ps
+at FF in the route step's own report, and its sign-off had not finished at
+this commit. The mutants and coverage of the ECO bench were last run on the
+RTL before the count's limit was registered.

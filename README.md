@@ -14,51 +14,57 @@ register port on its own asynchronous clock.
 
 ![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the routed top of run 14 (supply nets hidden): the 2 by 2
+The picture is the routed top of run 15 (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
 the middle channel, the update input in the south band, the register port in
 the north band, and the context table, merge, indirect table and output logic
-in the east column, where the plan now keeps them (Design plan, Top outline).
-The routed bank of run 10 is in `doc/img/btb_bank_routed.png`.
+in the east column (Design plan, Top outline). The routed bank of run 10 is in
+`doc/img/btb_bank_routed.png`.
 
 **Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10's
-database, signed off again on the current limits: setup +68.8 ps, hold
-+11.6 ps, IR drop 0.48%, DRC and LVS clean). `btb_top` run 14 passes setup
-(+1.6 ps), hold (+8.0 ps), slew, capacitance, the 2% IR-drop share (0.97%),
-DRC, LVS, routing and `levels` at sign-off, and misses two items: 67 ports
-that reach logic without a buffer, and the clock, with port registers up to
-95.9 ps from the registers' mean against 58.8 ps and 92.6 ps of clock-pin
-slew at TT on 3 pins. Flat timing of run 14 with the banks passes at SS and
-misses hold at FF by 4.3 ps. Run 15, with every port buffered at placement
-and late port leaves fed from below the tree's root, was still being built
-when these figures were written. The top's figures come from commit fc121bb
-(stages to routing) with the post-route stage of 306f993, the bank's from
-f8c10cf; `runs/index.rst` gives each run's commit.
+database: setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean).
+`btb_top` run 15a passes every sign-off item but one: hold misses by 0.4 ps at
+FF on one scan input (1 of 8,474 endpoints); setup is +48.8 ps, port skew
+55.7 ps against 58.8 ps, clock-pin slew 42.0 ps against 60 ps, IR drop 0.97%,
+DRC, LVS, routing and `levels` pass. Run 15d adds a last hold stage on the
+routed database (6 buffers; flow figures +10.5 ps SS and +2.7 ps FF hold,
++48.6 ps setup) and was in sign-off when these figures were written. Flat
+timing of run 15a with the banks passes at SS and misses the same 0.4 ps at
+FF. The ECO revision's bench measures the sweep at 8,707 cycles under full
+load; its bank ECO passed every sign-off item except setup (-104.5 ps, run
+17b), which a change of the ECO RTL addresses in a run that was being routed.
+Run 15's top comes from the stages of 43278a7 to detailed routing, the
+post-route stage of 6d99c02 and the hold stage of 978da53; the bank's from
+f8c10cf; `runs/index.rst` gives each run's commit. HEAD's top flow also
+carries the bank views' corrections (a9f8e61) and a legalisation fix of the
+post-route stage (78cdaf1), which run 16 is being built with, so `make` at
+HEAD rebuilds the top as run 16 and not as run 15.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +1.6 ps | runs 10, 14 |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +8.0 ps | runs 10, 14 |
-| register-port clock | 100 MHz, asynchronous | bank none; top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 14 |
-| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: sign-off `slack` passes in shift mode; scan shift simulation passes every chain of both routed levels (run 09's top) | runs 10, 14, 09 |
-| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 14 |
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 14 |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +48.8 ps | runs 10, 15a |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +4.5 ps at SS, -0.4 ps at FF on one scan input (fails); run 15d's flow figure +2.7 ps at FF | runs 10, 15a, 15d |
+| register-port clock | 100 MHz, asynchronous | top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 15a |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +391.7 ps, hold as in func; scan shift simulation passes every chain of the routed bank, and of the ECO bank (chain 0 818 flops) | runs 10, 15a, 17b |
+| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 15a |
+| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 15a |
 | SLVT share | at most 35% of cells | bank 12.2%, top 6.9% after placement | runs 07, 14 |
-| utilization | 54% bank, 52% top at the start | 54.07% and 52.08% after global placement (56.9% and 52.7% at the end) | runs 07, 10, 14 |
-| outline | bank at most 17,880 um2, top at most 151,700 um2 (die) | 17,877 and 151,688 um2, sign-off `goals` passes | runs 10, 14 |
-| channels between partitions | at most 12 um | 10.8 um | run 14 |
-| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 14 |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 0.97% VDD and 0.96% VSS with each bank at its own 28.58 mW | runs 10, 14 |
-| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 14 |
-| electrical | Liberty's slew and capacitance limits, a buffer at every port | bank passes; top: slew and capacitance pass, 67 ports meet logic with no buffer (fails) | runs 10, 14 |
-| clock tree | ASAP7: clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | bank 53.4 ps, port skew passes; top 92.6 ps on 3 pins, port skew 95.9 ps at SS (both fail) | runs 10, 14 |
-| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 14): insertion 462.8 ps SS and 291.7 ps FF, widest spread 62.5 and 32.1 ps (lookup input) | `make port-clock` on runs 10 and 14 |
-| flat timing | own script, both levels' final netlists and parasitics | SS setup +1.6 ps and hold +16.4 ps pass, FF hold -4.3 ps fails (a bank's response into the merge) | runs 10 and 14 |
-| power | -- | bank 28.58 mW, top 132.6 mW (banks included), workload activity | runs 10, 14 |
-| ECO sweep time | within 9,000 cycles under load | ECO not built; 8,707 derived in the plan | -- |
-| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 14 |
+| utilization | 54% bank, 52% top at the start | 54.07% and 52.08% after global placement (56.9% and 52.7% at the end) | runs 07, 10, 15 |
+| outline | bank at most 17,880 um2, top at most 151,700 um2 (die) | 17,877 and 151,688 um2, sign-off `goals` passes | runs 10, 15a |
+| channels between partitions | at most 12 um | 10.8 um | run 15 |
+| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 15a |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 0.97% with each bank at its own 28.58 mW | runs 10, 15a |
+| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 15a |
+| electrical | Liberty's slew and capacitance limits, a buffer at every port | pass at both levels | runs 10, 15a |
+| clock tree | ASAP7: clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | bank 53.4 ps, port skew passes; top 42.0 ps, port skew 55.7 ps at SS (58.8 allowed) | runs 10, 15a |
+| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 15a): no port register more than 43.3 ps from the mean at SS, widest spread 64.4 ps (lookup captures among themselves) | `make port-clock` on runs 10 and 15a |
+| flat timing | own script, both levels' final netlists and parasitics | SS setup +35.9 ps and hold +4.5 ps pass, FF hold -0.4 ps fails on the top's scan input | runs 10 and 15a |
+| power | -- | bank 28.58 mW, top 132.9 mW (banks included), workload activity at TT | runs 10, 15a |
+| ECO sweep time | within 9,000 cycles under load | 8,707 cycles (`FIGURE sweep_cycles`, a lookup and a waiting update to one bank in every cycle); sign-off `goals` of the ECO bank passes | ECO bench, run 17b |
+| ECO size | at most 200 cells added or moved a partition | 45 added, 0 moved, 4 removed (sign-off `frozen` passes) | run 17b |
+| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 15a |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
 synthesis (runs/01-ways.rst); a bank holds 1,280 entries and the block 5,120.
@@ -75,55 +81,45 @@ reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the interface specification, the plan and the review table (rows 12
-to 14 from a review of the changed floorplan and clock plan); the full RTL of
-both levels; the reference model and the self-checking bench (12 runs);
-mutants (top draw 30 of 30, bank draw 28 of 30) and coverage (100% of lines
-and branches), both in CI; the four-state reset check in Icarus; the scan
-shift simulation of every chain (bank 4 chains of 812 and 813 flops, top 20
-chains through the banks), which fails on a planted broken scan enable; the
-floorplan and scan check, which fails on a planted fault of each class; the
-flat timing script, which fails on missing or mismatched inputs and now
-counts port budgets from the top's own registers; the crossing comparison
-script (`scripts/flat_compare.tcl`), which times the worst crossing paths
-flat and through the bank's view and splits the difference into its terms;
-the port-register clock script (`scripts/port_clock.tcl`); both levels
-synthesized, placed, clock-tree built, routed, filled and streamed to GDS by
-`make`, with views per corner; the bank's sign-off (SIGNOFF PASS); the top's
-setup, hold, slew, capacitance, IR drop, DRC, LVS, routing and `levels` at
-sign-off (run 14); the place of the context table and walker control, kept
-in the east column after three candidates were judged at global routing.
+Closed: the interface specification, the plan and the review table; the full
+RTL of both levels; the reference model and the self-checking bench (12
+runs); mutants and coverage, both in CI; the four-state reset check; the scan
+shift simulation of every chain; the floorplan and scan check; the flat timing
+and crossing comparison scripts; the port-register clock script; both levels
+built to GDS and views by `make`; the bank's sign-off (SIGNOFF PASS); at the
+top, the port buffers, port skew and clock-pin slew (run 15a), and setup, IR
+drop, DRC, LVS and routing; the ECO revision's RTL, model and testbench as
+patches (sweep 8,707 cycles and bench on the current ECO RTL; mutants 30 of 30 and 20 of 20 and coverage
+100% of lines on the ECO RTL before its count limit was registered), its scripted stage on the routed bank (`make eco-bank`:
+equivalence to the patched RTL and `frozen` pass, 45 cells added), and its
+sign-off configurations.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's port buffers and clock (run 14): 67 ports reach logic with no
-  buffer, port registers up to 95.9 ps from the mean (58.8 ps allowed), and
-  92.6 ps of clock-pin slew at TT on 3 pins. The tree builder feeds the east
-  column's port registers from its west half; taking leaves up the tree or
-  moving the root east did not help, and feeding late port leaves from below
-  the root through repeaters of their own gave 431.2 to 502.0 ps against a
-  mean of 456.4 ps at the tree stage. Run 15 (HEAD's top scripts: ports
-  buffered at placement and that feed) reached global routing with no
-  overflow, setup +0.3 ps and hold -1.5 ps at FF after repair, and was being
-  routed when this was written; it has no sign-off figures yet.
-- Flat timing misses hold at FF by 4.3 ps out of `u_bank1`. The bank's views
-  are optimistic for hold out of the bank and for setup into it; a fix of the
-  views and the top's constraints was measured on run 14's global-route
-  database (hierarchical timing then 0 to 10 ps pessimistic against flat on
-  every crossing path timed) and is kept as `runs/14-bank-views.diff`, not
-  yet in the flow.
-- `rsp_hit` is the one bank output whose net also loads logic inside the
-  bank, so the view gives the top a faster edge than the layout does; a
-  buffer at that pin needs a new bank run.
-- The bank still meets its clock-pin slew only through its post-route clock
-  stage (61 nets); the top now builds its leaves at the tree stage (59 nets
-  at the tree, 4 after routing) and the bank has not been rebuilt that way.
-- The ECO revision is not built.
+- The top's hold at FF: 0.4 ps short on one scan input in run 15a's sign-off.
+  Run 15d's hold stage buffered it; its sign-off had not finished at this
+  commit.
+- Flat timing misses the same 0.4 ps at FF. The bank views' corrections
+  (Design plan, Bank timing views) are in the flow but were built only in run
+  16, whose post-route stage was being run again; run 16's first post-route
+  stage left an input path 26.6 ps short at SS in sign-off, because it read
+  the constraints before the parasitics.
+- The ECO bank's setup (-104.5 ps in run 17b, the count into the macros'
+  write data); the count's limit is now registered (0bb3fc6) and run 17d was
+  being routed.
+- The ECO top (`make eco-top`, `signoff/btb_top_eco.toml`) has not been run,
+  and neither has flat timing of the ECO revision.
+- `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
+  meets its clock-pin slew only through its post-route clock stage (61 nets).
+- The release run (`make signoff` from a clean checkout) has not been made.
 
 Two bank mutants survive, and neither can change a value at the ports: a
 reset value of `rsp_target`, which no lookup can reach before the clearing
 pass ends, and a pseudo-LRU touch register reset to 1, whose extra touch is
-overwritten before any victim is read.
+overwritten before any victim is read. In the ECO revision the count's hold
+at its limit is a branch that no input reaches (the walker requests in every
+busy cycle but the one after a granted read), and coverage counts it as
+missed.
 
 ## Running it
 
@@ -137,7 +133,7 @@ Icarus and KLayout.
   and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
   and scan check with its planted fault.
-- Both levels to GDS and views: `make handoff-bank handoff-top` (database,
+- Both levels of both revisions to GDS and views: `make handoff` (database,
   GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level; the
   top is built on the routed bank's views; stages rerun when the content of
   their inputs changes).
