@@ -78,5 +78,36 @@ again after the parasitics (6d99c02); on 15a the stage's figures then equal
 sign-off's. The same stage now also gives a buffer to each endpoint that hold
 repair leaves within 2 ps of a miss.
 
+Run 15b ran the post-route stage again with the constraints read after the
+parasitics; its figures were those of 15a (+48.8 ps SS setup, -1.6 ps FF hold
+in the stage's report), because that session had happened to pick a register
+near the mean. Routing moves the repaired paths by a few ps, so run 15d adds a
+last stage on the routed database (``flow/btb_top/hold_eco.tcl``) that times
+both modes on the extracted parasitics and gives every endpoint within 2 ps
+of a hold miss a ``BUFx2`` in front of its pin, then routes only those nets::
+
+   u_regs.enable$_SDFFE_PP1P_/SI: hold -1.6 ps with scan_en 0, buffer in front
+   u_indirect.u_engine.data\[6\]$_SDFF_PP0_/SI: hold -0.1 ps with scan_en 0, buffer in front
+   endpoints given a buffer: 6, nets routed again: 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow, worst slack (ps)
+     - before the stage
+     - after
+   * - SS setup
+     - +48.8
+     - +48.6
+   * - SS hold
+     - +4.5
+     - +10.5
+   * - FF hold
+     - -1.6
+     - +2.7
+
+The detailed router took 53 minutes for the six nets, because its first pass
+visits the whole die. Run 15d's sign-off had not finished at this commit.
+
 Not checked in this run: the views' corrections of the Design plan (section
 "Bank timing views"), which run 16 carries.

@@ -161,15 +161,35 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 52.74% at global route
    * - 15 ports buffered at placement, port leaves fed from below the root
-     - 43278a7
+     - 43278a7, post-route stage 6d99c02 (15b), hold stage 978da53 (15d)
      - btb_top
-     - detailed route (running)
-     - +0.3 at global route
+     - 15a: GDS and full sign-off (fails on one scan hold endpoint); 15d: GDS, sign-off running
+     - 15a sign-off +48.8 (routed +49.5); 15d flow +48.6
      - 0
-     - -1.5 at global route
+     - 15a sign-off -0.4 (routed -4.2); 15d flow +2.7
+     - 0
+     - 0
+     - 52.74% at global route
+   * - 16 corrected bank views
+     - a9f8e61, post-route stage 78cdaf1
+     - btb_top
+     - 16a: GDS, sign-off stopped after timing; 16c: post-route stage running
+     - 16a sign-off -26.6 (routed -23.7)
+     - --
+     - 16a flow +4.8 (routed -15.9)
      - 0
      - --
-     - 52.74% at global route
+     - 52.67% at global route
+   * - 17 ECO on the routed bank
+     - 52bf56a (17a), ada4a7d (17b repair), 0bb3fc6 (17d)
+     - btb_bank ECO
+     - 17b: GDS and full sign-off (fails on setup); 17d: routed, sign-off running
+     - 17b sign-off -104.5; 17d routed +20.5
+     - 17b -5,249.7
+     - 17b sign-off +12.2; 17d routed -0.3
+     - 0
+     - 0
+     - 45 cells added, 0 moved (17b)
 
 Records of the runs that decided something follow.
 
@@ -186,3 +206,6 @@ Records of the runs that decided something follow.
    12-top-regions-and-grid
    13-top-bands-route
    14-top-long-nets-and-tree
+   15-top-port-feed
+   16-top-bank-views
+   17-bank-eco
