@@ -285,7 +285,7 @@ The macros are not in the chains.
      - ECO revision
    * - 0 of each bank
      - 813
-     - 818
+     - 819
    * - 1, 2, 3 of each bank
      - 812, 813, 812
      - 812, 813, 812
@@ -324,7 +324,7 @@ Outside a pass, and while the walker finds idle slots, nothing changes.
 In return every bank finishes a pass within 8,707 cycles under full load,
 against the 9,000 cycles required; the testbench measured 8,707 with a lookup
 and a waiting update in every cycle.
-The ECO bank adds five flops to chain 0 of each bank, and its views replace
+The ECO bank adds six flops to chain 0 of each bank, and its views replace
 the base bank's at the top.
 In the base revision a bank that receives a lookup or an update in every
 cycle gives the walker no slot, so a pass can stall, and a recycled context

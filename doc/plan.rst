@@ -991,9 +991,13 @@ In a cycle in which the walker requests a slot and the count is 16, the walker
 is granted over lookup and update engine.
 The refused lookup returns without ``rsp_valid``, so the top raises the
 existing replay output for its slot.
-The count and its flops take about 40 cells per bank (estimate), against the
-200 cells that may be added or moved, and they join existing clock leaves and
-scan chains.
+The count is held in five flops, and a sixth holds the count's arrival at
+the limit, loaded from the count's next value, so that the forced slot comes
+from a register: it steers the macros' address, enables and write data, and
+a compare of the count in front of them missed setup by 104 ps (run 17b).
+The patch adds 61 cells to a bank and its repair five more (run 17d), against
+the 200 cells that may be added or moved, and the flops join an existing
+clock leaf and scan chain 0.
 The base placement and clock tree stay frozen, and the ECO is a script on the
 routed base database, proved equivalent to the changed RTL.
 
