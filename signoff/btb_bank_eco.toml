@@ -58,16 +58,20 @@ except = [
   "g_upper.u_tag1.u_macro",
   "g_upper.u_data1.u_macro",
   "u_plru.g_group[9].g_row[10].row[4]*",
+  "u_plru.g_group[10].g_row[11].row[1]*",
   "_46655_",
   "_46656_",
   "_46657_",
-  "_46658_",
+  "_46661_",
+  "_26260_",
+  "_26262_",
 ]
-reason = """The denied count (u_grant.denied) is new, so its five flops are added to the logic and hang on an
-existing leaf of the clock tree. The forced walker slot changes the grants, and with them the macros' address,
+reason = """The denied count (u_grant.denied) and its limit flop (u_grant.denied_full) are new, so their six flops
+are added to the logic and hang on an existing leaf of the clock tree. The forced walker slot changes the grants, and with them the macros' address,
 enable and write inputs, the compare stage's valid, the update engine, the walker and the update buffer's
-entries. The new flops are stitched into chain 0 ahead of u_plru.g_group[9].g_row[10].row[4], whose scan input
-now comes from them. The four gates of the old grant that nothing reads after the patch are swept."""
+entries. The new flops are stitched into chain 0 ahead of u_plru.g_group[9].g_row[10].row[4] and
+u_plru.g_group[10].g_row[11].row[1], whose scan inputs now come from them. The six gates of the old grant that
+nothing reads after the patch are swept."""
 
 [[goal]]
 figure = "eco_cells_added_moved"
