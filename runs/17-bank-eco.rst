@@ -120,7 +120,42 @@ Third and fourth runs (17c, 17d)
 --------------------------------
 
 17c (the repair change alone) was stopped in routing when the RTL change was
-made. 17d, with both, was routed with setup +20.5 ps at SS and hold -0.3 ps
-at FF in the route step's own report, and its sign-off had not finished at
-this commit. The mutants and coverage of the ECO bench were last run on the
-RTL before the count's limit was registered.
+made. 17d, with both, added 55 gates and 6 flops by the patch and 5 cells by
+repair, swept 6 gates, and moved none. Its sign-off passed 27 items and
+failed three::
+
+   FAIL  frozen  fail logic: 1 changes: u_plru.g_group[10].g_row[11].row[1] (its logic differs from
+                 u_grant.denied_full$_SDFF_PP0_.QN on)
+                 fail placement: 3 changes: _26260_ (removed), _26262_ (removed), _46661_ (removed)
+   FAIL  slack   fail hold/func/FF: -0.000116 ns (at least 0), u_grant.denied[3]$_SDFF_PP0_/QN
+                 to u_plru.g_group[9].g_row[10].row[4]$_SDFF_PP0_/SI; 1 of 6890 endpoints miss
+   FAIL  record  (no btb_bank_eco rows in runs/signoff.csv)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 17b
+     - run 17d
+   * - setup, func SS
+     - -104.5 ps
+     - +20.5 ps
+   * - hold, func and shift FF
+     - +12.2 ps
+     - -0.1 ps (one scan input)
+   * - cells added plus moved
+     - 45
+     - 66
+   * - scan chain 0 (simulation)
+     - 818, pass
+     - 819, pass
+   * - sweep_cycles
+     - 8,707
+     - 8,707
+
+The frozen failure was the configuration's: its exceptions named the swept
+gates and chain successors of the earlier patch. With the new names listed,
+``signoff run --only frozen`` passes on 17d. The hold miss is a scan input
+fed by a new flop, 0.1 ps short after routing; the bank's ECO needs the same
+last hold stage on the routed database as the top (run 15d), which was not
+run. Coverage and mutants were not run again on the registered limit.
