@@ -31,8 +31,10 @@ routed database (6 buffers; flow figures +10.5 ps SS and +2.7 ps FF hold,
 +48.6 ps setup) and was in sign-off when these figures were written. Flat
 timing of run 15a with the banks passes at SS and misses the same 0.4 ps at
 FF. The ECO revision's bench measures the sweep at 8,707 cycles under full
-load; its bank ECO passed every sign-off item except setup (-104.5 ps, run
-17b), which a change of the ECO RTL addresses in a run that was being routed.
+load. The ECO bank (run 17d, with the count's limit registered after run 17b
+missed setup by 104.5 ps) passes equivalence, frozen (66 cells added, none
+moved), setup (+20.5 ps), DRC, LVS and IR drop, and misses hold by 0.1 ps at
+FF on one scan input; the ECO top has not been run.
 Run 15's top comes from the stages of 43278a7 to detailed routing, the
 post-route stage of 6d99c02 and the hold stage of 978da53; the bank's from
 f8c10cf; `runs/index.rst` gives each run's commit. HEAD's top flow also
@@ -47,7 +49,7 @@ HEAD rebuilds the top as run 16 and not as run 15.
 | core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +48.8 ps | runs 10, 15a |
 | hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +4.5 ps at SS, -0.4 ps at FF on one scan input (fails); run 15d's flow figure +2.7 ps at FF | runs 10, 15a, 15d |
 | register-port clock | 100 MHz, asynchronous | top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 15a |
-| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +391.7 ps, hold as in func; scan shift simulation passes every chain of the routed bank, and of the ECO bank (chain 0 818 flops) | runs 10, 15a, 17b |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +391.7 ps, hold as in func; scan shift simulation passes every chain of the routed bank, and of the ECO bank (chain 0 819 flops) | runs 10, 15a, 17d |
 | lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 15a |
 | throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 15a |
 | SLVT share | at most 35% of cells | bank 12.2%, top 6.9% after placement | runs 07, 14 |
@@ -62,8 +64,9 @@ HEAD rebuilds the top as run 16 and not as run 15.
 | port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 15a): no port register more than 43.3 ps from the mean at SS, widest spread 64.4 ps (lookup captures among themselves) | `make port-clock` on runs 10 and 15a |
 | flat timing | own script, both levels' final netlists and parasitics | SS setup +35.9 ps and hold +4.5 ps pass, FF hold -0.4 ps fails on the top's scan input | runs 10 and 15a |
 | power | -- | bank 28.58 mW, top 132.9 mW (banks included), workload activity at TT | runs 10, 15a |
-| ECO sweep time | within 9,000 cycles under load | 8,707 cycles (`FIGURE sweep_cycles`, a lookup and a waiting update to one bank in every cycle); sign-off `goals` of the ECO bank passes | ECO bench, run 17b |
-| ECO size | at most 200 cells added or moved a partition | 45 added, 0 moved, 4 removed (sign-off `frozen` passes) | run 17b |
+| ECO sweep time | within 9,000 cycles under load | 8,707 cycles (`FIGURE sweep_cycles`, a lookup and a waiting update to one bank in every cycle); sign-off `goals` of the ECO bank passes | ECO bench, run 17d |
+| ECO size | at most 200 cells added or moved a partition | 66 added, 0 moved, 6 removed (sign-off `frozen` passes) | run 17d |
+| ECO bank timing | as the base | sign-off setup +20.5 ps; hold -0.1 ps at FF on one scan input (fails) | run 17d |
 | cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 15a |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
@@ -91,7 +94,7 @@ top, the port buffers, port skew and clock-pin slew (run 15a), and setup, IR
 drop, DRC, LVS and routing; the ECO revision's RTL, model and testbench as
 patches (sweep 8,707 cycles and bench on the current ECO RTL; mutants 30 of 30 and 20 of 20 and coverage
 100% of lines on the ECO RTL before its count limit was registered), its scripted stage on the routed bank (`make eco-bank`:
-equivalence to the patched RTL and `frozen` pass, 45 cells added), and its
+equivalence to the patched RTL and `frozen` pass, 66 cells added), and its
 sign-off configurations.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -104,9 +107,8 @@ Open, each listed in `signoff/pending` with its figure:
   16, whose post-route stage was being run again; run 16's first post-route
   stage left an input path 26.6 ps short at SS in sign-off, because it read
   the constraints before the parasitics.
-- The ECO bank's setup (-104.5 ps in run 17b, the count into the macros'
-  write data); the count's limit is now registered (0bb3fc6) and run 17d was
-  being routed.
+- The ECO bank's hold: 0.1 ps short at FF on one scan input after routing
+  (run 17d); the bank ECO needs the last hold stage that the top has.
 - The ECO top (`make eco-top`, `signoff/btb_top_eco.toml`) has not been run,
   and neither has flat timing of the ECO revision.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
