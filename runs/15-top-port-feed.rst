@@ -107,7 +107,11 @@ of a hold miss a ``BUFx2`` in front of its pin, then routes only those nets::
      - +2.7
 
 The detailed router took 53 minutes for the six nets, because its first pass
-visits the whole die. Run 15d's sign-off had not finished at this commit.
+visits the whole die. Run 15d's sign-off passed ``slack`` (36 of 36 items:
+setup +48.6 ps at SS, hold +10.5 ps at SS and +2.4 ps at FF, in func and
+shift). Its ``electrical`` item failed only on the stale pending row of its
+worktree (``nothing fails under the pending row btb_top:electrical``), and its
+clocks, routing, DRC and IR-drop items had not finished at this commit.
 
 Not checked in this run: the views' corrections of the Design plan (section
 "Bank timing views"), which run 16 carries.

@@ -163,10 +163,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 15 ports buffered at placement, port leaves fed from below the root
      - 43278a7, post-route stage 6d99c02 (15b), hold stage 978da53 (15d)
      - btb_top
-     - 15a: GDS and full sign-off (fails on one scan hold endpoint); 15d: GDS, sign-off running
-     - 15a sign-off +48.8 (routed +49.5); 15d flow +48.6
+     - 15a: GDS and full sign-off (fails on one scan hold endpoint); 15d: GDS, sign-off slack passes, other items running
+     - 15a sign-off +48.8 (routed +49.5); 15d sign-off +48.6
      - 0
-     - 15a sign-off -0.4 (routed -4.2); 15d flow +2.7
+     - 15a sign-off -0.4 (routed -4.2); 15d sign-off +2.4
      - 0
      - 0
      - 52.74% at global route

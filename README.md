@@ -23,13 +23,15 @@ in the east column (Design plan, Top outline). The routed bank of run 10 is in
 
 **Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10's
 database: setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean).
-`btb_top` run 15a passes every sign-off item but one: hold misses by 0.4 ps at
-FF on one scan input (1 of 8,474 endpoints); setup is +48.8 ps, port skew
-55.7 ps against 58.8 ps, clock-pin slew 42.0 ps against 60 ps, IR drop 0.97%,
-DRC, LVS, routing and `levels` pass. Run 15d adds a last hold stage on the
-routed database (6 buffers; flow figures +10.5 ps SS and +2.7 ps FF hold,
-+48.6 ps setup) and was in sign-off when these figures were written. Flat
-timing of run 15a with the banks passes at SS and misses the same 0.4 ps at
+`btb_top` run 15d passes sign-off `slack` in every mode and corner (setup
++48.6 ps at SS, hold +10.5 ps at SS and +2.4 ps at FF), after a last hold
+stage on the routed database gave six endpoints a buffer; run 15a, the same
+layout before that stage, had missed hold by 0.4 ps at FF on one scan input
+and passed every other item: port buffers, port skew 55.7 ps against 58.8 ps,
+clock-pin slew 42.0 ps against 60 ps, IR drop 0.97%, DRC, LVS, routing and
+`levels`. Run 15d's remaining items (clocks, routing, DRC, IR drop) were still
+running at this commit, so the top has no SIGNOFF PASS on record. Flat timing
+of run 15a with the banks passes at SS and misses the same 0.4 ps at
 FF. The ECO revision's bench measures the sweep at 8,707 cycles under full
 load. The ECO bank (run 17d, with the count's limit registered after run 17b
 missed setup by 104.5 ps) passes equivalence, frozen (66 cells added, none
@@ -46,8 +48,8 @@ HEAD rebuilds the top as run 16 and not as run 15.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +48.8 ps | runs 10, 15a |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +4.5 ps at SS, -0.4 ps at FF on one scan input (fails); run 15d's flow figure +2.7 ps at FF | runs 10, 15a, 15d |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +48.6 ps | runs 10, 15d |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +10.5 ps at SS and +2.4 ps at FF (run 15a: -0.4 ps at FF on one scan input) | runs 10, 15d |
 | register-port clock | 100 MHz, asynchronous | top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 15a |
 | scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +391.7 ps, hold as in func; scan shift simulation passes every chain of the routed bank, and of the ECO bank (chain 0 819 flops) | runs 10, 15a, 17d |
 | lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 15a |
@@ -99,9 +101,8 @@ sign-off configurations.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's hold at FF: 0.4 ps short on one scan input in run 15a's sign-off.
-  Run 15d's hold stage buffered it; its sign-off had not finished at this
-  commit.
+- The top's full sign-off on run 15d: `slack` passes; the other items were
+  still running at this commit.
 - Flat timing misses the same 0.4 ps at FF. The bank views' corrections
   (Design plan, Bank timing views) are in the flow but were built only in run
   16, whose post-route stage was being run again; run 16's first post-route
