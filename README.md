@@ -29,8 +29,11 @@ stage on the routed database gave six endpoints a buffer; run 15a, the same
 layout before that stage, had missed hold by 0.4 ps at FF on one scan input
 and passed every other item: port buffers, port skew 55.7 ps against 58.8 ps,
 clock-pin slew 42.0 ps against 60 ps, IR drop 0.97%, DRC, LVS, routing and
-`levels`. Run 15d's remaining items (clocks, routing, DRC, IR drop) were still
-running at this commit, so the top has no SIGNOFF PASS on record. Flat timing
+`levels`. In run 15d's sign-off, DRC, LVS, IR drop, grid, power and macros
+pass as well, and clocks and electrical failed only on stale rows of the run
+worktree's pending list (`nothing fails under the pending row`); its routing
+item was still running at this commit, so the top has no SIGNOFF PASS on
+record. Flat timing
 of run 15a with the banks passes at SS and misses the same 0.4 ps at
 FF. The ECO revision's bench measures the sweep at 8,707 cycles under full
 load. The ECO bank (run 17d, with the count's limit registered after run 17b
@@ -101,8 +104,9 @@ sign-off configurations.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's full sign-off on run 15d: `slack` passes; the other items were
-  still running at this commit.
+- The top's SIGNOFF PASS on record: run 15d passes every item judged so far
+  except two that failed only on stale pending rows; its routing item and its
+  flat timing had not finished at this commit.
 - Flat timing misses the same 0.4 ps at FF. The bank views' corrections
   (Design plan, Bank timing views) are in the flow but were built only in run
   16, whose post-route stage was being run again; run 16's first post-route
