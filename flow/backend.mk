@@ -68,11 +68,11 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb
 endef
 
 # the top's last hold endpoints, each given a buffer on the routed database
-$(TOP)/hold_eco.stamp: flow/btb_top/hold_eco.tcl flow/btb_top/route_retry.tcl constraints/btb_top.func.sdc $(btb_top_SHARED) FORCE
+$(TOP)/hold_eco.stamp: flow/hold_eco.tcl flow/btb_top/route_retry.tcl constraints/btb_top.func.sdc $(btb_top_SHARED) FORCE
 	$(stamp)
 
 $(TOP)/9_hold_eco.odb: $(TOP)/9_clock_eco.odb $(TOP)/hold_eco.stamp
-	$(call stage,btb_top,9_hold_eco,flow/btb_top/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
+	$(call stage,btb_top,9_hold_eco,flow/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 $(eval $(call backend,btb_bank))
 $(eval $(call backend,btb_top))

@@ -61,10 +61,17 @@ $(ECO_BANK)/route.stamp: flow/eco/route.tcl $(ECO_SHARED) FORCE
 $(ECO_BANK)/3_route.odb: $(ECO_BANK)/2_repair.odb $(ECO_BANK)/route.stamp
 	$(call eco_step,btb_bank,3_route,flow/eco/route.tcl,DATABASE=$< DATABASE_OUT=$@ BASE_NETS=$(ECO_BANK)/base_nets.txt)
 
+# the last hold endpoints, each given a buffer on the routed database, as at the top (run 17d:
+# one scan input 0.1 ps short at FF after the incremental route)
+$(ECO_BANK)/hold.stamp: flow/hold_eco.tcl flow/btb_top/route_retry.tcl $(ECO_SHARED) FORCE
+	$(eco_stamp)
+$(ECO_BANK)/3_hold.odb: $(ECO_BANK)/3_route.odb $(ECO_BANK)/hold.stamp
+	$(call eco_step,btb_bank,3_hold,flow/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
+
 # fill, final database, netlist and parasitics, as the base bank's finish
 $(ECO_BANK)/finish.stamp: flow/finish.tcl $(ECO_SHARED) FORCE
 	$(eco_stamp)
-$(ECO_BANK)/final.odb: $(ECO_BANK)/3_route.odb $(ECO_BANK)/finish.stamp
+$(ECO_BANK)/final.odb: $(ECO_BANK)/3_hold.odb $(ECO_BANK)/finish.stamp
 	$(call eco_step,btb_bank,4_finish,flow/finish.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 $(ECO_BANK)/final.gds: $(ECO_BANK)/final.odb

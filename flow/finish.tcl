@@ -25,6 +25,10 @@ foreach corner {slow typical fast} {
   write_spef ${stem}_$corner.spef
 }
 read_spef ${stem}_slow.spef
+# the constraints take their port reference from the registers' mean clock arrival, so they are
+# read again on the extracted parasitics (run 16c: read before them, the top's report showed a
+# scan input 5.5 ps short of hold at FF, where the hold stage, reading them after, had +7.5 ps)
+read_sdc constraints/$level.func.sdc
 
 report_stage final [slack_lines func]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/final_paths.rpt

@@ -1,13 +1,17 @@
+# the last hold stage of a level, on its routed database: the top's after its post-route
+# stage, the ECO bank's after its incremental route
 source flow/lib.tcl
+# the retry on a pin without access point (DRT-1231) was written for the top and serves any level
 source flow/btb_top/route_retry.tcl
 
 set build [file dirname $::env(DATABASE_OUT)]
+set stage [file rootname [file tail $::env(DATABASE_OUT)]]
 
 set ::clock_tree_built 1
 load_stage $::env(DATABASE) func
 set block [ord::get_db_block]
 read_spef [file rootname $::env(DATABASE)].spef
-read_sdc constraints/btb_top.func.sdc
+read_sdc constraints/$level.func.sdc
 set before [slack_lines func]
 
 set states {}
@@ -16,7 +20,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# routing the post-route repair moves clock and data arrivals by a few ps (run 15: two scan
+# at the top, routing the post-route repair moves clock and data arrivals by a few ps (run 15: two scan
 # inputs 1.6 and 0.1 ps short at FF), so every endpoint of either mode still within 2 ps of a
 # hold miss on the routed parasitics gets a buffer in front of its pin
 set mended 0
@@ -60,19 +64,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $build/9_hold_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${stage}_congestion.rpt
 if {$mended} {
-  detailed_route -output_drc $build/9_hold_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/9_hold_eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(DATABASE_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_hold_eco.spef
-read_spef $build/9_hold_eco.spef
-read_sdc constraints/btb_top.func.sdc
-report_stage 9_hold_eco [concat [list "before"] $before \
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+read_sdc constraints/$level.func.sdc
+report_stage $stage [concat [list "before"] $before \
   [list "endpoints given a buffer: $mended, nets routed again: $rerouted"] [slack_lines func]]
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_hold_eco_hold.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/${stage}_hold.rpt
