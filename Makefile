@@ -315,13 +315,25 @@ $(ECO)/src/applied: $(ECO)/src.stamp
 include flow/eco.mk
 
 # every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
-# hours long, so outside CI
-.PHONY: signoff
-signoff: handoff
+# hours long, so outside CI. Each level's sign-off waits only for its own database and, at the
+# top, for its bank's sign-off (the top's levels item reads the bank's report), so that with
+# make -k -j3 the bank's sign-off runs while the top is built and every result is reported
+.PHONY: signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco own-checks
+signoff-bank: handoff-bank
 	signoff run signoff/btb_bank.toml --record
+
+signoff-top: handoff-top signoff-bank
 	signoff run signoff/btb_top.toml --record
+
+signoff-bank-eco: $(ECO_BANK)/handoff/btb_bank.gds
 	signoff run signoff/btb_bank_eco.toml --record --out build/signoff/btb_bank_eco
+
+signoff-top-eco: $(ECO_TOP)/handoff/btb_top.gds signoff-bank-eco
 	signoff run signoff/btb_top_eco.toml --record --out build/signoff/btb_top_eco
+
+own-checks: handoff
 	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final
 	LEVEL=btb_bank DATABASE=$(ECO)/btb_bank/final.odb scripts/scan_shift.sh build/scan_sim/btb_bank_eco
+
+signoff: signoff-bank signoff-top signoff-bank-eco signoff-top-eco own-checks

@@ -24,7 +24,8 @@ $(ECO_BANK)/1_synth.v: $(ECO_BANK)/synth.stamp
 ECO_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(ASAP7_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-# the base bank's results are read by their content and never remade from here
+# the base bank's results are read by their content: they are made first when missing or out
+# of date (order-only), and the ECO steps rerun when their content changes
 ECO_BASE := $(BANK)/final.odb $(BANK)/final.v $(BANK)/final_slow.spef $(BANK)/final_fast.spef
 eco_stamp = @mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) $(ECO_BASE) > $$new; \
   if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
@@ -42,7 +43,7 @@ endef
 ECO_SHARED := flow/lib.tcl flow/scan_chains.tcl flow/btb_bank/settings.tcl constraints/btb_bank.func.sdc
 
 # functional patch, dead gates swept, new cells placed, clocked and stitched
-$(ECO_BANK)/patch.stamp: flow/eco/patch.py flow/eco/patch.tcl $(ECO_SHARED) FORCE
+$(ECO_BANK)/patch.stamp: flow/eco/patch.py flow/eco/patch.tcl $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/1_patch.odb: $(ECO_BANK)/1_synth.v $(ECO_BANK)/patch.stamp
 	python3 flow/eco/patch.py --base $(BANK)/final.v --new $< --liberty $(ECO_LIBERTY) \
@@ -50,26 +51,26 @@ $(ECO_BANK)/1_patch.odb: $(ECO_BANK)/1_synth.v $(ECO_BANK)/patch.stamp
 	$(call eco_step,btb_bank,1_patch,flow/eco/patch.tcl,DATABASE=$(BANK)/final.odb DATABASE_OUT=$@ PATCH=$(ECO_BANK)/patch.tcl)
 
 # setup and hold on the base bank's extracted parasitics
-$(ECO_BANK)/repair.stamp: flow/eco/repair.tcl $(ECO_SHARED) FORCE
+$(ECO_BANK)/repair.stamp: flow/eco/repair.tcl $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/2_repair.odb: $(ECO_BANK)/1_patch.odb $(ECO_BANK)/repair.stamp
 	$(call eco_step,btb_bank,2_repair,flow/eco/repair.tcl,DATABASE=$< DATABASE_OUT=$@ BASE=$(BANK)/final)
 
 # the changed nets routed again, then antennas
-$(ECO_BANK)/route.stamp: flow/eco/route.tcl $(ECO_SHARED) FORCE
+$(ECO_BANK)/route.stamp: flow/eco/route.tcl $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/3_route.odb: $(ECO_BANK)/2_repair.odb $(ECO_BANK)/route.stamp
 	$(call eco_step,btb_bank,3_route,flow/eco/route.tcl,DATABASE=$< DATABASE_OUT=$@ BASE_NETS=$(ECO_BANK)/base_nets.txt)
 
 # the last hold endpoints, each given a buffer on the routed database, as at the top (run 17d:
 # one scan input 0.1 ps short at FF after the incremental route)
-$(ECO_BANK)/hold.stamp: flow/hold_eco.tcl flow/btb_top/route_retry.tcl $(ECO_SHARED) FORCE
+$(ECO_BANK)/hold.stamp: flow/hold_eco.tcl flow/btb_top/route_retry.tcl $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/3_hold.odb: $(ECO_BANK)/3_route.odb $(ECO_BANK)/hold.stamp
 	$(call eco_step,btb_bank,3_hold,flow/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 # fill, final database, netlist and parasitics, as the base bank's finish
-$(ECO_BANK)/finish.stamp: flow/finish.tcl $(ECO_SHARED) FORCE
+$(ECO_BANK)/finish.stamp: flow/finish.tcl $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/final.odb: $(ECO_BANK)/3_hold.odb $(ECO_BANK)/finish.stamp
 	$(call eco_step,btb_bank,4_finish,flow/finish.tcl,DATABASE=$< DATABASE_OUT=$@)
@@ -90,7 +91,7 @@ $(ECO_BANK)/views/btb_bank.views.sdc: constraints/btb_bank.func.sdc
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
-$(ECO_BANK)/views.stamp: flow/handoff.tcl $(ECO_BANK)/views/btb_bank.views.sdc $(ECO_BANK)/final.odb $(ECO_SHARED) FORCE
+$(ECO_BANK)/views.stamp: flow/handoff.tcl $(ECO_BANK)/views/btb_bank.views.sdc $(ECO_BANK)/final.odb $(ECO_SHARED) FORCE | $(BANK)/final.odb
 	$(eco_stamp)
 $(ECO_BANK)/views/btb_bank.lef: $(ECO_BANK)/views.stamp
 	$(call eco_step,btb_bank,6_views_slow,flow/handoff.tcl,DATABASE=$(ECO_BANK)/final.odb VIEW_CORNER=slow VIEWS=$(@D) SDC=$(ECO_BANK)/views/btb_bank.views.sdc)
@@ -105,7 +106,7 @@ ECO_TOP_BASE := $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef
 eco-top: $(ECO_TOP)/final.gds
 
 $(ECO_TOP)/top.stamp: flow/eco/top.tcl flow/lib.tcl flow/btb_top/settings.tcl constraints/btb_top.func.sdc \
-  $(ECO_BANK)/views/btb_bank.lef FORCE
+  $(ECO_BANK)/views/btb_bank.lef FORCE | $(TOP)/final.odb
 	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) $(ECO_TOP_BASE) \
 	  $(ECO_BANK)/views/btb_bank_slow.lib $(ECO_BANK)/views/btb_bank_fast.lib $(ECO_BANK)/final.gds > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
