@@ -108,13 +108,14 @@ eco-top: $(ECO_TOP)/final.gds
 $(ECO_TOP)/top.stamp: flow/eco/top.tcl flow/lib.tcl flow/btb_top/settings.tcl constraints/btb_top.func.sdc \
   $(ECO_BANK)/views/btb_bank.lef FORCE | $(TOP)/final.odb
 	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) $(ECO_TOP_BASE) \
-	  $(ECO_BANK)/views/btb_bank_slow.lib $(ECO_BANK)/views/btb_bank_fast.lib $(ECO_BANK)/final.gds > $$new; \
+	  $(ECO_BANK)/views/btb_bank_slow.lib $(ECO_BANK)/views/btb_bank_fast.lib > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/top.stamp
 	$(call eco_step,btb_top,1_retime,flow/eco/top.tcl,DATABASE=$(TOP)/final.odb DATABASE_OUT=$@ BANK_VIEWS=$(ECO_BANK)/views)
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb
+# the GDS carries the time it was written, so the bank's GDS is a prerequisite by date only
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_BANK)/final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ECO_TOP)/klayout.lyt --lef-files $(KIT_LEFS) $(ECO_BANK)/views/btb_bank.lef --reference-dir $(ECO_TOP)
 	@start=$$(date +%s); \

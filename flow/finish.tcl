@@ -21,8 +21,11 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $stem.v
 # parasitics; the kit has one rule set, which serves every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the writer stamps the date into the header, which would make every stage that reads the file
+# by its content run again; the date is left empty
 foreach corner {slow typical fast} {
   write_spef ${stem}_$corner.spef
+  exec sed -i {1,20s/^\*DATE .*/*DATE ""/} ${stem}_$corner.spef
 }
 read_spef ${stem}_slow.spef
 # the constraints take their port reference from the registers' mean clock arrival, so they are
