@@ -13,18 +13,35 @@ btb_bank,setup_slack_ns,0.068845
 btb_bank,synth_cells,26088
 btb_bank,timed_endpoints,13854
 btb_bank,wire_length_um,186741
+btb_bank_eco,bench_clear_sweep_cycles,4355
+btb_bank_eco,bench_lookup_latency_cycles,6
+btb_bank_eco,bench_lookups_per_cycle,2
+btb_bank_eco,bench_sweep_cycles,8707
+btb_bank_eco,cell_area_um2,3813.92
+btb_bank_eco,core_area_um2,16710.1
+btb_bank_eco,die_area_um2,17876.9
+btb_bank_eco,eco_cells_added_moved,67
+btb_bank_eco,excepted_endpoints,0
+btb_bank_eco,exceptions,4
+btb_bank_eco,hold_slack_ns,0.012049
+btb_bank_eco,period_ns,1.176
+btb_bank_eco,power_mw,28.5974
+btb_bank_eco,setup_slack_ns,0.022183
+btb_bank_eco,synth_cells,26332
+btb_bank_eco,timed_endpoints,13878
+btb_bank_eco,wire_length_um,188728
 btb_top,bench_lookup_latency_cycles,6
 btb_top,bench_lookups_per_cycle,2
-btb_top,cell_area_um2,3551.69
+btb_top,cell_area_um2,3446.73
 btb_top,core_area_um2,148142
 btb_top,die_area_um2,151688
 btb_top,excepted_endpoints,1460
 btb_top,exceptions,16
-btb_top,hold_slack_ns,0.008012
+btb_top,hold_slack_ns,0.00871
 btb_top,max_delays_ns,1.176
 btb_top,period_ns,1.176
-btb_top,power_mw,132.589
-btb_top,setup_slack_ns,0.001564
+btb_top,power_mw,133.049
+btb_top,setup_slack_ns,0.000305
 btb_top,synth_cells,14324
 btb_top,timed_endpoints,17292
-btb_top,wire_length_um,387032
+btb_top,wire_length_um,377476
