@@ -159,3 +159,51 @@ gates and chain successors of the earlier patch. With the new names listed,
 fed by a new flop, 0.1 ps short after routing; the bank's ECO needs the same
 last hold stage on the routed database as the top (run 15d), which was not
 run. Coverage and mutants of the ECO bank passed in the same sign-off, on the registered limit.
+
+Fifth run (17e): the last hold stage
+------------------------------------
+
+The ECO bank now runs the same last hold stage as the top
+(``flow/hold_eco.tcl``, shared since 28aaa94) between the incremental route
+and fill. On 17d's routed database it found the one endpoint::
+
+   u_plru.g_group\[9\].g_row\[10\].row\[4\]$_SDFF_PP0_/SI: hold -0.3 ps with scan_en 0, buffer in front
+   endpoints given a buffer: 1, nets routed again: 1
+   func slow: setup wns 22.2 ps tns 0.0 ps, hold wns 38.1 ps tns 0.0 ps
+   func fast: setup wns 259.9 ps tns 0.0 ps, hold wns 10.7 ps tns 0.0 ps
+
+Its detailed route took 3,221 s on 4 threads for one buffer, since the router
+runs its passes over the whole bank however small the change. Sign-off of
+``signoff/btb_bank_eco.toml`` with ``--record``::
+
+   SIGNOFF PASS btb_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 10 (base)
+     - run 17e (ECO)
+   * - setup, func SS
+     - +68.8 ps
+     - +22.2 ps
+   * - hold, func FF
+     - +11.6 ps
+     - +12.0 ps
+   * - cells added plus moved (``frozen``)
+     - --
+     - 67 (55 gates and 6 flops of the patch, 5 of repair, 1 hold buffer; none moved)
+   * - sweep_cycles, goal at most 9,000
+     - --
+     - 8,707
+   * - power at TT
+     - 28.58 mW
+     - 28.60 mW
+   * - wire length
+     - 186,741 um
+     - 188,728 um
+
+Equivalence to the patched RTL, frozen, bench, coverage, mutants, gatesim,
+DRC, LVS, IR drop and routing pass with the rest. The ECO bank's scan chains
+were simulated on 17d (chain 0: 819 flops); the hold buffer of 17e sits on a
+scan input and changes no chain, and the simulation was not repeated on 17e.
