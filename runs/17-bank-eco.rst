@@ -204,6 +204,7 @@ runs its passes over the whole bank however small the change. Sign-off of
      - 188,728 um
 
 Equivalence to the patched RTL, frozen, bench, coverage, mutants, gatesim,
-DRC, LVS, IR drop and routing pass with the rest. The ECO bank's scan chains
-were simulated on 17d (chain 0: 819 flops); the hold buffer of 17e sits on a
-scan input and changes no chain, and the simulation was not repeated on 17e.
+DRC, LVS, IR drop and routing pass with the rest. The scan shift simulation
+(``scripts/scan_shift.sh`` on 17e's final database) passes all four chains:
+819, 812, 813 and 812 flops, against 813, 812, 813 and 812 in run 10, so
+chain 0 grew by the six new flops only.
