@@ -12,7 +12,7 @@ under saturation.
 Both are signed off against the same limits, and the chip uses one of them.
 The ports and registers are defined in the Interface specification, and the
 sizes, budgets and clocking are derived in the Design plan.
-Figures below are from the sign-off of the base revision's run 15 (top) and
+Figures below are from the sign-off of the base revision's run 16d (top) and
 run 10 (bank) unless stated otherwise.
 
 Views
@@ -152,18 +152,18 @@ clock arrival at the top's registers from the ``clk`` pin.
 .. list-table::
    :header-rows: 1
 
-   * - insertion of ``clk`` (ps), run 15
+   * - insertion of ``clk`` (ps), run 16d
      - SS
      - TT
      - FF
    * - mean at the top's registers
-     - 398.1
-     - 310.5
-     - 260.9
+     - 403.7
+     - 309.3
+     - 256.9
 
 The block assumes 35 ps of setup and 8 ps of hold uncertainty at its pins.
 The port registers sit within 58.8 ps (5% of the period) of the mean: the
-widest spread in run 15 was 55.7 ps at SS.
+farthest port register in run 16d was 52.9 ps from it at SS.
 
 Constraints by mode
 -------------------
@@ -241,7 +241,7 @@ The block has one supply, connected where the chip's grid lands on the top's
 M9 straps, and those landing points must be at most 50 um apart along each
 strap.
 The block's 3% of static IR drop (2% at the top and 1% in a bank) is counted
-from those points; sign-off measured 0.97% at the top (run 15) and 0.48% in
+from those points; sign-off measured 0.97% at the top (run 16d) and 0.48% in
 the bank (run 10).
 
 .. list-table::
@@ -255,10 +255,10 @@ the bank (run 10).
      - 28.6
      - 25.8
      - 0.59
-   * - ``btb_top``, run 15
-     - 132.9
+   * - ``btb_top``, run 16d
+     - 133.0
      - 127.3
-     - 0.32
+     - 0.31
 
 Both figures rest on the macro's typical-only Liberty view, so they are
 estimates.
@@ -307,7 +307,9 @@ Estimates
   derives, which were measured against flat timing of run 14's global-route
   database.
   ``make flat-timing`` times both netlists together on the final databases
-  and is the reference for the crossings.
+  and is the reference for the crossings: on run 16d with run 10's banks it
+  passes (SS setup +8.7 ps, FF hold +8.7 ps), and the views were pessimistic
+  by 0.9 to 12.5 ps on each of the 160 crossing paths compared.
 
 ECO revision and fetch
 ----------------------
