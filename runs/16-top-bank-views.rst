@@ -207,3 +207,6 @@ was run again alone; the result above is the second run's.
 ``make port-clock`` on 16d passes at both levels and corners; at the top's SS
 the port registers' mean is 373.0 ps with no port register more than 50.3 ps
 from the mean of all registers.
+The scan shift simulation (``scripts/scan_shift.sh`` on 16d's and run 10's
+final databases) passes all 20 chains of the top (``SCAN PASS 20 chains``;
+the banks' 813, 812, 813, 812, the top's 1,209, 1,209, 1,209 and 80 flops).
