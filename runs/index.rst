@@ -171,25 +171,25 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 52.74% at global route
    * - 16 corrected bank views
-     - a9f8e61, post-route stage 78cdaf1
+     - a9f8e61, post-route stage 78cdaf1, hold and finish stages 28aaa94 (16d)
      - btb_top
-     - 16a: GDS, sign-off stopped after timing; 16c: post-route stage running
-     - 16a sign-off -26.6 (routed -23.7)
-     - --
-     - 16a flow +4.8 (routed -15.9)
+     - 16a: GDS, sign-off stopped after timing; 16d: GDS, SIGNOFF PASS
+     - 16a sign-off -26.6 (routed -23.7); 16d sign-off +0.3
+     - 16d 0
+     - 16a flow +4.8 (routed -15.9); 16d sign-off +8.7
      - 0
-     - --
+     - 16d 0
      - 52.67% at global route
    * - 17 ECO on the routed bank
-     - 52bf56a (17a), ada4a7d (17b repair), 0bb3fc6 (17d)
+     - 52bf56a (17a), ada4a7d (17b repair), 0bb3fc6 (17d), hold stage 28aaa94 (17e)
      - btb_bank ECO
-     - 17b: GDS and full sign-off (fails on setup); 17d: routed, sign-off running
-     - 17b sign-off -104.5; 17d routed +20.5
-     - 17b -5,249.7
-     - 17b sign-off +12.2; 17d routed -0.3
+     - 17b: GDS and full sign-off (fails on setup); 17d: sign-off fails hold by 0.1 ps; 17e: SIGNOFF PASS
+     - 17b sign-off -104.5; 17d sign-off +20.5; 17e sign-off +22.2
+     - 17b -5,249.7; 17e 0
+     - 17b sign-off +12.2; 17d sign-off -0.1; 17e sign-off +12.0
      - 0
      - 0
-     - 45 cells added, 0 moved (17b)
+     - 45 cells added, 0 moved (17b); 67 added, 0 moved (17e)
 
 Records of the runs that decided something follow.
 

@@ -14,65 +14,64 @@ register port on its own asynchronous clock.
 
 ![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the routed top of run 15 (supply nets hidden): the 2 by 2
+The picture is the routed top of run 16d (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
 the middle channel, the update input in the south band, the register port in
 the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: not signed off.** `btb_bank` gives **SIGNOFF PASS** (run 10's
-database: setup +68.8 ps, hold +11.6 ps, IR drop 0.48%, DRC and LVS clean).
-`btb_top` run 15d passes sign-off `slack` in every mode and corner (setup
-+48.6 ps at SS, hold +10.5 ps at SS and +2.4 ps at FF), after a last hold
-stage on the routed database gave six endpoints a buffer; run 15a, the same
-layout before that stage, had missed hold by 0.4 ps at FF on one scan input
-and passed every other item: port buffers, port skew 55.7 ps against 58.8 ps,
-clock-pin slew 42.0 ps against 60 ps, IR drop 0.97%, DRC, LVS, routing and
-`levels`. In run 15d's sign-off, DRC, LVS, IR drop, grid, power and macros
-pass as well, and clocks and electrical failed only on stale rows of the run
-worktree's pending list (`nothing fails under the pending row`); its routing
-item was still running at this commit, so the top has no SIGNOFF PASS on
-record. Flat timing
-of run 15a with the banks passes at SS and misses the same 0.4 ps at
-FF. The ECO revision's bench measures the sweep at 8,707 cycles under full
-load. The ECO bank (run 17d, with the count's limit registered after run 17b
-missed setup by 104.5 ps) passes equivalence, frozen (66 cells added, none
-moved), setup (+20.5 ps), DRC, LVS and IR drop, and misses hold by 0.1 ps at
-FF on one scan input; the ECO top has not been run.
-Run 15's top comes from the stages of 43278a7 to detailed routing, the
-post-route stage of 6d99c02 and the hold stage of 978da53; the bank's from
-f8c10cf; `runs/index.rst` gives each run's commit. HEAD's top flow also
-carries the bank views' corrections (a9f8e61) and a legalisation fix of the
-post-route stage (78cdaf1), which run 16 is being built with, so `make` at
-HEAD rebuilds the top as run 16 and not as run 15.
+**Status: the base revision is signed off at both levels; the ECO revision's
+bank is signed off and its top is not yet; the release run from a clean
+checkout has not finished.** `btb_bank` gives **SIGNOFF PASS** on run 10
+(setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
+**SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
++8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
+DRC, LVS and routing clean), with the bank's views carrying the corrections
+of the Design plan (section "Bank timing views"). Flat timing of run 16d with
+run 10's banks passes at SS and FF, and on the 160 crossing paths compared
+the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The ECO bank
+(run 17e) gives **SIGNOFF PASS** (67 cells added, none moved; setup +22.2 ps,
+hold +12.0 ps; sweep 8,707 cycles under full load).
+ECO_TOP_STATUS
+The release run (`make signoff` from a clean checkout and an empty build
+folder, started at 575e063) reproduced run 10's bank and run 16's top up to
+the tree stage exactly and was still building the top at this commit; its
+sign-off has not been run.
+
+The figures come from these databases: the bank of run 10 (stages of
+f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
+the last hold and finish stages of 28aaa94), the ECO bank of run 17e (at
+28aaa94). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
+the same stages, since later commits changed only the Makefile's sign-off
+targets, the SPEF header date and documents.
 
 ## Targets and measured results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +48.6 ps | runs 10, 15d |
-| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +10.5 ps at SS and +2.4 ps at FF (run 15a: -0.4 ps at FF on one scan input) | runs 10, 15d |
-| register-port clock | 100 MHz, asynchronous | top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 15a |
-| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +391.7 ps, hold as in func; scan shift simulation passes every chain of the routed bank, and of the ECO bank (chain 0 819 flops) | runs 10, 15a, 17d |
-| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 15a |
-| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 15a |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | bank: sign-off setup slack +68.8 ps; top: sign-off +0.3 ps; ECO bank +22.2 ps | runs 10, 16d, 17e |
+| hold | 8 ps uncertainty, at SS and FF | bank: sign-off +11.6 ps; top: sign-off +16.0 ps at SS and +8.7 ps at FF; ECO bank +12.0 ps | runs 10, 16d, 17e |
+| register-port clock | 100 MHz, asynchronous | top: sign-off `crossings` passes with the register port's synchronizers and held data listed | run 16d |
+| scan shift | 100 MHz, own mode | bank: sign-off shift setup +3,235.9 ps, hold +11.6 ps; top: shift setup +447.8 ps, hold as in func; scan shift simulation passes every chain of the routed bank, of the routed top (20 chains) and of the ECO bank (chain 0 819 flops) | runs 10, 16d, 17e |
+| lookup latency | at most 6 cycles | 6 in every bench run | sign-off bench, runs 10, 16d, 17e |
+| throughput | 2 lookups a cycle | 2.0 (`bench_lookups_per_cycle`) | sign-off bench, runs 10, 16d, 17e |
 | SLVT share | at most 35% of cells | bank 12.2%, top 6.9% after placement | runs 07, 14 |
-| utilization | 54% bank, 52% top at the start | 54.07% and 52.08% after global placement (56.9% and 52.7% at the end) | runs 07, 10, 15 |
-| outline | bank at most 17,880 um2, top at most 151,700 um2 (die) | 17,877 and 151,688 um2, sign-off `goals` passes | runs 10, 15a |
-| channels between partitions | at most 12 um | 10.8 um | run 15 |
-| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 15a |
-| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 0.97% with each bank at its own 28.58 mW | runs 10, 15a |
-| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels | runs 10, 15a |
-| electrical | Liberty's slew and capacitance limits, a buffer at every port | pass at both levels | runs 10, 15a |
-| clock tree | ASAP7: clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | bank 53.4 ps, port skew passes; top 42.0 ps, port skew 55.7 ps at SS (58.8 allowed) | runs 10, 15a |
-| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 15a): no port register more than 43.3 ps from the mean at SS, widest spread 64.4 ps (lookup captures among themselves) | `make port-clock` on runs 10 and 15a |
-| flat timing | own script, both levels' final netlists and parasitics | SS setup +35.9 ps and hold +4.5 ps pass, FF hold -0.4 ps fails on the top's scan input | runs 10 and 15a |
-| power | -- | bank 28.58 mW, top 132.9 mW (banks included), workload activity at TT | runs 10, 15a |
-| ECO sweep time | within 9,000 cycles under load | 8,707 cycles (`FIGURE sweep_cycles`, a lookup and a waiting update to one bank in every cycle); sign-off `goals` of the ECO bank passes | ECO bench, run 17d |
-| ECO size | at most 200 cells added or moved a partition | 66 added, 0 moved, 6 removed (sign-off `frozen` passes) | run 17d |
-| ECO bank timing | as the base | sign-off setup +20.5 ps; hold -0.1 ps at FF on one scan input (fails) | run 17d |
-| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 15a |
+| utilization | 54% bank, 52% top at the start | 54.07% and 52.08% after global placement (56.9% and 52.7% at the end) | runs 07, 10, 16 |
+| outline | bank at most 17,880 um2, top at most 151,700 um2 (die) | 17,877 and 151,688 um2, sign-off `goals` passes | runs 10, 16d |
+| channels between partitions | at most 12 um | 10.8 um | run 16 |
+| routing layers | bank M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | runs 10, 16d |
+| static IR drop | 3% (1% bank, 2% top), 4 mW a macro | bank 0.48%; top 0.97% with each bank at its own 28.58 mW | runs 10, 16d |
+| DRC and LVS | no class beyond a stock block's | sign-off `drc` and `lvs` pass at both levels and in the ECO bank | runs 10, 16d, 17e |
+| electrical | Liberty's slew and capacitance limits, a buffer at every port | pass at both levels | runs 10, 16d |
+| clock tree | ASAP7: clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean | bank 53.4 ps, port skew passes; top 34.8 ps, port skew 52.9 ps at SS (58.8 allowed) | runs 10, 16d |
+| port-register clock | own script, mean arrival and spread at each interface's registers | bank (run 10): insertion 262.8 ps SS and 152.8 ps FF, spread 27.1 and 19.1 ps; top (run 16d): no port register more than 50.3 ps from the mean at SS, widest spread 65.9 ps (update captures among themselves) | `make port-clock` on runs 10 and 16d |
+| flat timing | own script, both levels' final netlists and parasitics | pass: SS setup +8.7 ps and hold +16.0 ps, FF hold +8.7 ps; views pessimistic by 0.9 to 12.5 ps on 160 crossing paths (`scripts/flat_compare.tcl`) | runs 10 and 16d |
+| power | -- | bank 28.58 mW, top 133.05 mW (banks included), ECO bank 28.60 mW, workload activity at TT | runs 10, 16d, 17e |
+| ECO sweep time | within 9,000 cycles under load | 8,707 cycles (`FIGURE sweep_cycles`, a lookup and a waiting update to one bank in every cycle); sign-off `goals` of the ECO bank passes | ECO bench, run 17e |
+| ECO size | at most 200 cells added or moved a partition | 67 added, 0 moved, 6 removed (sign-off `frozen` passes) | run 17e |
+| ECO bank timing | as the base | sign-off setup +22.2 ps, hold +12.0 ps (SIGNOFF PASS) | run 17e |
+| cells | 22,000 a bank and 15,000 at the top (estimates) | 26,088 a bank at `WAYS` = 5, 14,324 at the top, at synthesis | runs 01, 16d |
 
 `WAYS` is 5 because that value came nearest 22,000 cells at the first
 synthesis (runs/01-ways.rst); a bank holds 1,280 entries and the block 5,120.
@@ -94,31 +93,26 @@ RTL of both levels; the reference model and the self-checking bench (12
 runs); mutants and coverage, both in CI; the four-state reset check; the scan
 shift simulation of every chain; the floorplan and scan check; the flat timing
 and crossing comparison scripts; the port-register clock script; both levels
-built to GDS and views by `make`; the bank's sign-off (SIGNOFF PASS); at the
-top, the port buffers, port skew and clock-pin slew (run 15a), and setup, IR
-drop, DRC, LVS and routing; the ECO revision's RTL, model and testbench as
-patches (sweep 8,707 cycles and bench on the current ECO RTL; mutants 30 of 30 and 20 of 20 and coverage
-100% of lines on the ECO RTL before its count limit was registered), its scripted stage on the routed bank (`make eco-bank`:
-equivalence to the patched RTL and `frozen` pass, 66 cells added), and its
-sign-off configurations.
+built to GDS and views by `make`; the base revision's sign-off at both levels
+(SIGNOFF PASS, runs 10 and 16d) and its flat timing; the ECO revision's RTL,
+model and testbench as patches (sweep 8,707 cycles and bench on the current
+ECO RTL; mutants 30 of 30 and 20 of 20 and coverage 100% of lines on the ECO
+RTL before its count limit was registered, and the sign-off's mutants and
+coverage on the current one), its scripted stage on the routed bank
+(`make eco-bank`) and the ECO bank's sign-off (SIGNOFF PASS, run 17e).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where it has one:
 
-- The top's SIGNOFF PASS on record: run 15d passes every item judged so far
-  except two that failed only on stale pending rows; its routing item and its
-  flat timing had not finished at this commit.
-- Flat timing misses the same 0.4 ps at FF. The bank views' corrections
-  (Design plan, Bank timing views) are in the flow but were built only in run
-  16, whose post-route stage was being run again; run 16's first post-route
-  stage left an input path 26.6 ps short at SS in sign-off, because it read
-  the constraints before the parasitics.
-- The ECO bank's hold: 0.1 ps short at FF on one scan input after routing
-  (run 17d); the bank ECO needs the last hold stage that the top has.
-- The ECO top (`make eco-top`, `signoff/btb_top_eco.toml`) has not been run,
-  and neither has flat timing of the ECO revision.
+ECO_TOP_OPEN
+- The release run (`make signoff` from a clean checkout and an empty build
+  folder) was started at 575e063 and had built the bank and reached the top's
+  routing at this commit; its sign-off, `signoff run --release` on each
+  configuration, and the comparison of this README with it are not done.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
-- The release run (`make signoff` from a clean checkout) has not been made.
+- The top's setup margin at SS is +0.3 ps: the corrected views charge the
+  bank's own OCV on each path into a bank, and flat timing of the same
+  databases has +8.7 ps.
 
 Two bank mutants survive, and neither can change a value at the ports: a
 reset value of `rsp_target`, which no lookup can reach before the clearing
