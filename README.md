@@ -33,7 +33,8 @@ run 10's banks passes at SS and FF, and on the 160 crossing paths compared
 the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The ECO bank
 (run 17e) gives **SIGNOFF PASS** (67 cells added, none moved; setup +22.2 ps,
 hold +12.0 ps; sweep 8,707 cycles under full load).
-ECO_TOP_STATUS
+The ECO top (the base top retimed on the ECO bank's views, `make eco-top`)
+was being routed at this commit and has no sign-off yet.
 The release run (`make signoff` from a clean checkout and an empty build
 folder, started at 575e063) reproduced run 10's bank and run 16's top up to
 the tree stage exactly and was still building the top at this commit; its
@@ -103,7 +104,10 @@ coverage on the current one), its scripted stage on the routed bank
 
 Open, each listed in `signoff/pending` with its figure where it has one:
 
-ECO_TOP_OPEN
+- The ECO top: `make eco-top` found 2 setup and 5 hold endpoints broken by the
+  ECO bank's views on run 16d and was routing their repair at this commit;
+  its sign-off (`signoff/btb_top_eco.toml`) and the ECO revision's flat timing
+  have not been run.
 - The release run (`make signoff` from a clean checkout and an empty build
   folder) was started at 575e063 and had built the bank and reached the top's
   routing at this commit; its sign-off, `signoff run --release` on each
