@@ -145,7 +145,11 @@ Icarus and KLayout.
 - Sign-off of a level: `signoff run signoff/btb_bank.toml` and
   `signoff run signoff/btb_top.toml`.
 - Everything from a clean checkout, sign-off and the project's own checks:
-  `make signoff` (hours; not in CI).
+  `make -k -j2 signoff` (hours; not in CI). Each level's sign-off is its own
+  target (`signoff-bank`, `signoff-top`, `signoff-bank-eco`,
+  `signoff-top-eco`, `own-checks`). A top's sign-off needs up to 20 GB and
+  the ECO top's route 18 GB, so on a 48 GB machine no more than two such jobs
+  should run together.
 - Own checks: `make flat-timing`, `make port-clock port-clock-fails`,
   `make scan-sim-bank scan-sim-top` (`SCAN_STAGE=final` for the routed
   databases), `make check-floorplan-bank`, `make check-floorplan-fails`,
