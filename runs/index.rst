@@ -190,6 +190,26 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - 45 cells added, 0 moved (17b); 67 added, 0 moved (17e)
+   * - 18 ECO top on the ECO bank's views
+     - 28aaa94
+     - btb_top ECO
+     - routed and filled, GDS; sign-off running
+     - flow -0.9 before repair, +2.6 after
+     - 0
+     - flow +10.1
+     - --
+     - router 0
+     - 3 resized, 5 hold buffers added
+   * - 19 release run from a clean checkout
+     - 575e063
+     - both
+     - hand-off views of the bank and the top; sign-off not run
+     - top +0.3 (flow, equal to 16d)
+     - 0
+     - top +7.5 (flow, equal to 16d)
+     - 0
+     - --
+     - DEFs equal to runs 10 and 16d
 
 Records of the runs that decided something follow.
 
@@ -209,3 +229,5 @@ Records of the runs that decided something follow.
    15-top-port-feed
    16-top-bank-views
    17-bank-eco
+   18-top-eco
+   19-release

@@ -1,0 +1,46 @@
+Run 18: the top of the ECO revision
+===================================
+
+The ECO revision keeps the base top's netlist and layout and replaces the
+bank's views with those of the ECO bank. ``make eco-top`` (``flow/eco/top.tcl``)
+reads run 16d's routed top with run 17e's views, reads the constraints again
+on the extracted parasitics, and repairs only when a path is broken, with
+every unchanged cell locked.
+
+On run 17e's views one setup path missed, by 0.9 ps, the same endpoint
+that bounds the base revision (``u_context.current_tag[1]`` into
+``u_bank2/upd_valid``, +0.3 ps on the base views)::
+
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+       0* | ... |   -0.889 | ... | u_bank2/upd_valid
+       5* | ... |    2.353 | ... | u_bank2/upd_valid
+   [INFO RSZ-0051] Resized 3 instances: 1 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0046] Found 5 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+
+The five hold endpoints were scan inputs in the indirect table's buffer at
++8.7 ps, inside the stage's 10 ps repair margin but not failing. Legalisation
+moved the 7 new or resized cells by 7.4 um in all and no other cell.
+
+The stage printed ``nets routed again: 0`` although cells were added and
+resized: its count takes only nets that still have wires after repair, and
+the cause of the zero was not found. Detailed routing then started from 417
+violations over the whole top and ended with none after its fourth pass
+(417, 331, 330, 0); the stage took 5,641 s on 4 threads, most of it in those
+passes, and its antenna check found nothing. The stage's own report, on the
+extracted parasitics with the constraints read after them::
+
+   repaired: 1
+   with the ECO bank's views, before repair
+   func slow: setup wns -0.9 ps tns -1.7 ps, hold wns 16.0 ps tns 0.0 ps
+   func fast: setup wns 204.8 ps tns 0.0 ps, hold wns 8.7 ps tns 0.0 ps
+   final
+   func slow: setup wns 2.6 ps tns 0.0 ps, hold wns 17.9 ps tns 0.0 ps
+   func fast: setup wns 202.2 ps tns 0.0 ps, hold wns 10.1 ps tns 0.0 ps
+
+The first attempt of this stage was stopped by the machine's memory limit
+(its 18 GB route was killed while the base top's sign-off and a release build
+ran beside it) and was run again. Sign-off of ``signoff/btb_top_eco.toml``
+(with its ``[frozen]`` table against run 16d) was started on this database and
+had not finished when this was written, so the ECO top has no sign-off
+figures here, and the ECO revision's flat timing was not run.

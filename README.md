@@ -33,12 +33,14 @@ run 10's banks passes at SS and FF, and on the 160 crossing paths compared
 the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The ECO bank
 (run 17e) gives **SIGNOFF PASS** (67 cells added, none moved; setup +22.2 ps,
 hold +12.0 ps; sweep 8,707 cycles under full load).
-The ECO top (the base top retimed on the ECO bank's views, `make eco-top`)
-was being routed at this commit and has no sign-off yet.
-The release run (`make signoff` from a clean checkout and an empty build
-folder, started at 575e063) reproduced run 10's bank and run 16's top up to
-the tree stage exactly and was still building the top at this commit; its
-sign-off has not been run.
+The ECO top (run 18: run 16d retimed on the ECO bank's views by
+`make eco-top`; 3 cells resized and 5 hold buffers added for a 0.9 ps setup
+miss, routed with no violation; flow setup +2.6 ps, hold +10.1 ps at FF) was
+in sign-off at this commit and has no sign-off result yet.
+The release run (run 19: `make signoff` from a clean checkout and an empty
+build folder, started at 575e063) rebuilt run 10's bank and run 16d's top
+byte for byte (equal DEFs and netlists) in 5 h 15 min; its sign-off, the ECO
+stages and `signoff run --release` had not been run at this commit.
 
 The figures come from these databases: the bank of run 10 (stages of
 f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
@@ -104,13 +106,11 @@ coverage on the current one), its scripted stage on the routed bank
 
 Open, each listed in `signoff/pending` with its figure where it has one:
 
-- The ECO top: `make eco-top` found 2 setup and 5 hold endpoints broken by the
-  ECO bank's views on run 16d and was routing their repair at this commit;
-  its sign-off (`signoff/btb_top_eco.toml`) and the ECO revision's flat timing
-  have not been run.
-- The release run (`make signoff` from a clean checkout and an empty build
-  folder) was started at 575e063 and had built the bank and reached the top's
-  routing at this commit; its sign-off, `signoff run --release` on each
+- The ECO top's sign-off (`signoff/btb_top_eco.toml` on run 18) was running
+  at this commit, and the ECO revision's flat timing and hand-off views have
+  not been run.
+- The release run (run 19) has built both base levels, equal to runs 10 and
+  16d; its sign-off, its ECO stages, `signoff run --release` on each
   configuration, and the comparison of this README with it are not done.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
