@@ -133,7 +133,8 @@ project; only `SIGNOFF PASS` counts), OpenROAD, Yosys with `read_slang`,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Verilator,
 Icarus and KLayout.
 
-- Test command (CI, `.ci/run`): `make ci`. It runs `signoff run
+- Test command (CI, `.ci/run`; last run on a clean clone with an empty HOME
+  passed at 79deece): `make ci`. It runs `signoff run
   signoff/btb_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check
   and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
