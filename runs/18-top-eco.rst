@@ -41,6 +41,18 @@ extracted parasitics with the constraints read after them::
 The first attempt of this stage was stopped by the machine's memory limit
 (its 18 GB route was killed while the base top's sign-off and a release build
 ran beside it) and was run again. Sign-off of ``signoff/btb_top_eco.toml``
-(with its ``[frozen]`` table against run 16d) was started on this database and
-had not finished when this was written, so the ECO top has no sign-off
-figures here, and the ECO revision's flat timing was not run.
+(with its ``[frozen]`` table against run 16d) first failed ``frozen``, whose
+table had no exceptions, on exactly the repair's cells: the five new hold
+buffers, the five existing hold buffers that they now feed, ``place5393``
+(upsized, moved 0.4 um) and ``place6267`` (threshold voltage), and the fill
+placed again (192 fill cells). The table now names them (36eff6b), and the
+second sign-off run passed ``frozen`` (10 of 10) and, among the items finished
+when this was written, equiv, bench, coverage, mutants, gatesim, crossings,
+placement, LVS, DRC, electrical, parasitics, slack (36 of 36), corners, grid
+and power.
+
+Flat timing of the ECO revision (``make flat-timing-eco``: run 18's top with
+run 17e's bank netlist and parasitics in each copy) passes::
+
+   PASS flat timing slow: setup wns 7.1 ps, hold wns 17.9 ps
+   PASS flat timing fast: setup wns 200.2 ps, hold wns 10.1 ps
