@@ -56,3 +56,12 @@ run 17e's bank netlist and parasitics in each copy) passes::
 
    PASS flat timing slow: setup wns 7.1 ps, hold wns 17.9 ps
    PASS flat timing fast: setup wns 200.2 ps, hold wns 10.1 ps
+
+The second sign-off run ended::
+
+   SIGNOFF PASS btb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +2.6 ps at SS (``u_context.dead_mask[25]`` into ``u_bank0``), hold
++17.9 ps at SS and +10.1 ps at FF, clock-pin slew 34.8 ps, port skew 54.6 ps,
+IR drop 0.97%, 133.11 mW and the sweep goal (8,707 cycles) met; its figures
+are recorded in ``runs/signoff.csv``.

@@ -21,9 +21,9 @@ the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: the base revision is signed off at both levels; the ECO revision's
-bank is signed off and its top is not yet; the release run from a clean
-checkout has not finished.** `btb_bank` gives **SIGNOFF PASS** on run 10
+**Status: both revisions are signed off at both levels (SIGNOFF PASS); the
+release run from a clean checkout has rebuilt the base levels exactly but has
+not finished its sign-off.** `btb_bank` gives **SIGNOFF PASS** on run 10
 (setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
 **SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
 +8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
@@ -35,8 +35,9 @@ the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The ECO bank
 hold +12.0 ps; sweep 8,707 cycles under full load).
 The ECO top (run 18: run 16d retimed on the ECO bank's views by
 `make eco-top`; 3 cells resized and 5 hold buffers added for a 0.9 ps setup
-miss, routed with no violation; flow setup +2.6 ps, hold +10.1 ps at FF) was
-in sign-off at this commit and has no sign-off result yet.
+miss) gives **SIGNOFF PASS** (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps
+at FF, `frozen` against run 16d), and flat timing of the ECO revision passes
+(SS setup +7.1 ps, FF hold +10.1 ps).
 The release run (run 19: `make signoff` from a clean checkout and an empty
 build folder, started at 575e063) rebuilt run 10's bank and run 16d's top
 byte for byte (equal DEFs and netlists) in 5 h 15 min; its sign-off, the ECO
@@ -104,13 +105,13 @@ RTL before its count limit was registered, and the sign-off's mutants and
 coverage on the current one), its scripted stage on the routed bank
 (`make eco-bank`) and the ECO bank's sign-off (SIGNOFF PASS, run 17e).
 
-Open, each listed in `signoff/pending` with its figure where it has one:
+Open (`signoff/pending` is empty; these are not sign-off items):
 
-- The ECO top's sign-off (`signoff/btb_top_eco.toml` on run 18) was running
-  at this commit, and the ECO revision's flat timing and hand-off views have
-  not been run.
+- The ECO revision's hand-off views (`make eco-handoff`) were not built in
+  this run's folders.
 - The release run (run 19) has built both base levels, equal to runs 10 and
-  16d; its sign-off, its ECO stages, `signoff run --release` on each
+  16d, and its bank sign-off gave SIGNOFF PASS with the recorded figures; its
+  top and ECO sign-offs, its ECO stages (the ECO bank was being routed), `signoff run --release` on each
   configuration, and the comparison of this README with it are not done.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
