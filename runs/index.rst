@@ -193,10 +193,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 18 ECO top on the ECO bank's views
      - 28aaa94
      - btb_top ECO
-     - routed and filled, GDS; sign-off running
-     - flow -0.9 before repair, +2.6 after
+     - GDS, SIGNOFF PASS
+     - sign-off +2.6 (flow -0.9 before repair)
      - 0
-     - flow +10.1
+     - sign-off +10.1
      - --
      - router 0
      - 3 resized, 5 hold buffers added
