@@ -40,13 +40,15 @@ at FF, `frozen` against run 16d), and flat timing of the ECO revision passes
 (SS setup +7.1 ps, FF hold +10.1 ps).
 The release run (run 19: `make signoff` from a clean checkout and an empty
 build folder, started at 575e063) rebuilt run 10's bank and run 16d's top
-byte for byte (equal DEFs and netlists) in 5 h 15 min; its sign-off, the ECO
-stages and `signoff run --release` had not been run at this commit.
+byte for byte (equal DEFs and netlists) in 5 h 15 min, and its bank sign-off
+gave SIGNOFF PASS with the recorded figures; its top and ECO sign-offs, its
+ECO stages and `signoff run --release` had not been run at this commit.
 
 The figures come from these databases: the bank of run 10 (stages of
 f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
 the last hold and finish stages of 28aaa94), the ECO bank of run 17e (at
-28aaa94). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
+28aaa94), the ECO top of run 18 (at 28aaa94, signed off with the frozen table
+of 36eff6b). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
 the same stages, since later commits changed only the Makefile's sign-off
 targets, the SPEF header date and documents.
 
