@@ -53,17 +53,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set rerouted 0
+# insert_buffer keeps the wire of the net that it cuts and makes the buffer's new net without
+# one, so every signal net of a new cell counts, whether or not it has a wire to remove here
+set changed_nets {}
 foreach inst [$block getInsts] {
   if {[dict exists $states $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set changed_nets $net 1
   }
 }
-puts "nets routed again: $rerouted"
+set rerouted [dict size $changed_nets]
+set unwired 0
+foreach net [dict keys $changed_nets] {
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+  } else {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: $rerouted ($unwired of them without a wire after the edits)"
 global_route -end_incremental -congestion_report_file $build/${stage}_congestion.rpt
 if {$mended} {
   detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1

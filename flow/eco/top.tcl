@@ -82,13 +82,21 @@ if {$worst < 0.0} {
     set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} { dict set changed_nets $net 1 }
   }
+  # the resizer removes the wires of every net that it edits (seen on a routed test block: 39
+  # hold buffers, 78 nets left without a wire), so a changed net counts whether or not a wire
+  # is left to remove here
   set rerouted 0
+  set unwired 0
   foreach net [dict keys $changed_nets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     incr rerouted
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "nets routed again: $rerouted"
+  puts "nets routed again: $rerouted ($unwired of them without a wire after the edits)"
   global_route -end_incremental -congestion_report_file $build/top_congestion.rpt
   detailed_route -output_drc $build/top_drc.rpt -verbose 1
   for {set round 0} {$round < 3} {incr round} {
