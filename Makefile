@@ -318,18 +318,20 @@ include flow/eco.mk
 # hours long, so outside CI. Each level's sign-off waits only for its own database and, at the
 # top, for its bank's sign-off (the top's levels item reads the bank's report), so that with
 # make -k -j3 the bank's sign-off runs while the top is built and every result is reported
+# SIGNOFF_FLAGS=--release applies the release bars instead, against the figures on record
 .PHONY: signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco own-checks
+SIGNOFF_FLAGS ?= --record
 signoff-bank: handoff-bank
-	signoff run signoff/btb_bank.toml --record
+	signoff run signoff/btb_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top signoff-bank
-	signoff run signoff/btb_top.toml --record
+	signoff run signoff/btb_top.toml $(SIGNOFF_FLAGS)
 
 signoff-bank-eco: $(ECO_BANK)/handoff/btb_bank.gds
-	signoff run signoff/btb_bank_eco.toml --record --out build/signoff/btb_bank_eco
+	signoff run signoff/btb_bank_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_bank_eco
 
 signoff-top-eco: $(ECO_TOP)/handoff/btb_top.gds signoff-bank-eco
-	signoff run signoff/btb_top_eco.toml --record --out build/signoff/btb_top_eco
+	signoff run signoff/btb_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_top_eco
 
 own-checks: handoff
 	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top
