@@ -121,6 +121,9 @@ $(TOP)/views/btb_top.lef: $(TOP)/views.stamp
 	$(call stage,btb_top,11_views_typical,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=typical VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
 	$(call stage,btb_top,11_views_fast,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=fast VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
 
+# the views stage writes the bank's insertion delay beside its abstract
+$(BANK)/views/btb_bank_slow.insertion: $(BANK)/views/btb_bank.lef ;
+
 # hand-off: database, GDS, abstract, timing views, netlist, parasitics and constraints
 $(BANK)/handoff/btb_bank.gds: $(BANK)/final.gds $(BANK)/views/btb_bank.lef
 	@mkdir -p $(@D)
