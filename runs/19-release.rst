@@ -33,3 +33,13 @@ ECO revision's stages (``eco-bank``, ``eco-top``), the project's own checks
 (``own-checks``), and ``signoff run --release`` on each configuration. Its
 build folder was kept, so that a later ``make -k -j2 signoff`` in the same
 worktree continues from the finished stages.
+
+End of the run
+--------------
+
+Later in the same build folder, ``make signoff-bank`` gave SIGNOFF PASS at
+``btb_bank`` with ``--record``, and ``runs/signoff.csv`` was unchanged by it
+(the same figures as run 10). ``make -k eco-bank`` had finished the ECO bank's
+patch, repair and incremental route stages when the session ended and stopped
+it. The build folder did not survive onto the next machine, so the run was not
+continued; run 20 repeats the release from an empty build folder.

@@ -203,7 +203,7 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 19 release run from a clean checkout
      - 575e063
      - both
-     - hand-off views of the bank and the top; sign-off not run
+     - hand-off views of the bank and the top, bank sign-off (PASS); stopped in the ECO bank's stages
      - top +0.3 (flow, equal to 16d)
      - 0
      - top +7.5 (flow, equal to 16d)
