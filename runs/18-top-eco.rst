@@ -24,7 +24,10 @@ moved the 7 new or resized cells by 7.4 um in all and no other cell.
 
 The stage printed ``nets routed again: 0`` although cells were added and
 resized: its count takes only nets that still have wires after repair, and
-the cause of the zero was not found. Detailed routing then started from 417
+the cause of the zero was not found here. Run 20 found it (the resizer
+removes the wires of every net it edits) and counts again: the same repair
+there printed ``nets routed again: 14 (14 of them without a wire after the
+edits)``. Detailed routing then started from 417
 violations over the whole top and ended with none after its fourth pass
 (417, 331, 330, 0); the stage took 5,641 s on 4 threads, most of it in those
 passes, and its antenna check found nothing. The stage's own report, on the

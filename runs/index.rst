@@ -210,6 +210,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - --
      - DEFs equal to runs 10 and 16d
+   * - 20 release run from an empty build folder, with the release bars
+     - 9c604ee
+     - both revisions
+     - see the record: bank, ECO bank and top signed off (release verdict PASS)
+     - bank +68.8, ECO bank +22.2, top +0.3 (sign-off)
+     - 0
+     - bank +11.6, ECO bank +12.0, top +8.7 (sign-off)
+     - 0
+     - 0
+     - sign-off figures equal to runs 10, 17e and 16d
 
 Records of the runs that decided something follow.
 
@@ -231,3 +241,4 @@ Records of the runs that decided something follow.
    17-bank-eco
    18-top-eco
    19-release
+   20-release

@@ -21,9 +21,12 @@ the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: both revisions are signed off at both levels (SIGNOFF PASS); the
-release run from a clean checkout has rebuilt the base levels exactly but has
-not finished its sign-off.** `btb_bank` gives **SIGNOFF PASS** on run 10
+**Status: both revisions are signed off at both levels (SIGNOFF PASS on runs
+10, 16d, 17e and 18). The release run (run 20, `make -k -j3 signoff
+SIGNOFF_FLAGS=--release` from an empty build folder at 9c604ee) has given
+the release verdict SIGNOFF PASS for `btb_bank`, `btb_bank_eco` and
+`btb_top`; its ECO top and own checks were still running at this commit (run
+20, and "Closed and open").** `btb_bank` gives **SIGNOFF PASS** on run 10
 (setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
 **SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
 +8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
@@ -38,11 +41,10 @@ The ECO top (run 18: run 16d retimed on the ECO bank's views by
 miss) gives **SIGNOFF PASS** (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps
 at FF, `frozen` against run 16d), and flat timing of the ECO revision passes
 (SS setup +7.1 ps, FF hold +10.1 ps).
-The release run (run 19: `make signoff` from a clean checkout and an empty
-build folder, started at 575e063) rebuilt run 10's bank and run 16d's top
-byte for byte (equal DEFs and netlists) in 5 h 15 min, and its bank sign-off
-gave SIGNOFF PASS with the recorded figures; its top and ECO sign-offs, its
-ECO stages and `signoff run --release` had not been run at this commit.
+Run 20 rebuilt the bank (89.7 min of stages), the ECO bank (97.8 min) and
+the top (191.6 min) from the committed files; with the release bars, the
+sign-off's `record` item found every figure of the bank, the ECO bank and
+the top equal to runs 10, 17e and 16d (16, 19 and 17 items).
 
 The figures come from these databases: the bank of run 10 (stages of
 f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
@@ -50,7 +52,9 @@ the last hold and finish stages of 28aaa94), the ECO bank of run 17e (at
 28aaa94), the ECO top of run 18 (at 28aaa94, signed off with the frozen table
 of 36eff6b). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
 the same stages, since later commits changed only the Makefile's sign-off
-targets, the SPEF header date and documents.
+targets and a rule for a file the views stage writes, the SPEF header date,
+the count of rerouted nets that two ECO scripts print, and documents. Run 20
+(at 9c604ee) shows it for the bank, the ECO bank and the top.
 
 ## Targets and measured results
 
@@ -109,12 +113,14 @@ coverage on the current one), its scripted stage on the routed bank
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- The ECO revision's hand-off views (`make eco-handoff`) were not built in
-  this run's folders.
-- The release run (run 19) has built both base levels, equal to runs 10 and
-  16d, and its bank sign-off gave SIGNOFF PASS with the recorded figures; its
-  top and ECO sign-offs, its ECO stages (the ECO bank was being routed), `signoff run --release` on each
-  configuration, and the comparison of this README with it are not done.
+- Of the ECO revision's hand-off views (`make eco-handoff`), run 20 built
+  the ECO bank's; the ECO top's follow its stage (see run 20).
+- The release run (run 20) at this commit: release verdicts SIGNOFF PASS
+  for `btb_bank`, `btb_bank_eco` and `btb_top`; the ECO top's stage was
+  routing, and `btb_top_eco`'s sign-off, the ECO top's hand-off views and the
+  own checks (flat timing, port clock, scan simulation, X check, floorplan
+  checks) had not run in it. The comparison of this README with run 20 covers
+  the three levels signed off in it.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
 - The top's setup margin at SS is +0.3 ps: the corrected views charge the
@@ -149,11 +155,13 @@ Icarus and KLayout.
 - Sign-off of a level: `signoff run signoff/btb_bank.toml` and
   `signoff run signoff/btb_top.toml`.
 - Everything from a clean checkout, sign-off and the project's own checks:
-  `make -k -j2 signoff` (hours; not in CI). Each level's sign-off is its own
+  `make -k -j3 signoff` (about 8 h; not in CI), or with
+  `SIGNOFF_FLAGS=--release` for the release bars in place of `--record`. Each level's sign-off is its own
   target (`signoff-bank`, `signoff-top`, `signoff-bank-eco`,
   `signoff-top-eco`, `own-checks`). A top's sign-off needs up to 20 GB and
   the ECO top's route 18 GB, so on a 48 GB machine no more than two such jobs
-  should run together.
+  should run together (in run 20 the two together left 5.2 GB free at the
+  least).
 - Own checks: `make flat-timing`, `make port-clock port-clock-fails`,
   `make scan-sim-bank scan-sim-top` (`SCAN_STAGE=final` for the routed
   databases), `make check-floorplan-bank`, `make check-floorplan-fails`,
