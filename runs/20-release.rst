@@ -109,3 +109,26 @@ IR drop 0.97%, 133.05 mW, wire 377,476 um: the figures of run 16d.
 State at landing (08:28): the ECO top's stage was in its detailed route
 (331 violations at 40% of a pass, the pattern of run 18); ``btb_top_eco``'s
 sign-off, the ECO top's hand-off views and the own checks had not started.
+
+Own checks (``make own-checks``, 08:53 to 09:05)
+------------------------------------------------
+
+All passed; ``build/release.log`` of the run holds no FAIL line::
+
+   PASS flat timing slow: setup wns 8.7 ps, hold wns 16.0 ps     (base: runs 10 and 16d)
+   PASS flat timing fast: setup wns 204.4 ps, hold wns 8.7 ps
+   PASS flat timing slow: setup wns 7.1 ps, hold wns 17.9 ps     (ECO: ECO bank and ECO top)
+   PASS flat timing fast: setup wns 200.2 ps, hold wns 10.1 ps
+   PASS port clock btb_bank slow / fast, btb_top slow / fast
+        (largest distance from the mean: bank 11.3 and 16.9 ps, top 46.4 and 50.3 ps)
+   XCHECK PASS: 1220 cycles with every control output known
+   PASS all checks                (floorplan and scan check, bank and top)
+   SCAN PASS 4 chains             (bank, routed)
+   SCAN PASS 20 chains            (top, routed)
+   SCAN PASS 4 chains             (ECO bank, routed; chain 0 819 flops)
+
+The ECO top's stage took 4,735 s on 4 threads and its GDS 33 s; its final
+report equals run 18's (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps at
+FF). Its hand-off views were built. ``btb_top_eco``'s release sign-off started
+at 08:53 and had passed ``frozen`` (10 of 10), LVS, crossings, placement and
+grid by 09:21.

@@ -25,8 +25,8 @@ in the east column (Design plan, Top outline). The routed bank of run 10 is in
 10, 16d, 17e and 18). The release run (run 20, `make -k -j3 signoff
 SIGNOFF_FLAGS=--release` from an empty build folder at 9c604ee) has given
 the release verdict SIGNOFF PASS for `btb_bank`, `btb_bank_eco` and
-`btb_top`; its ECO top and own checks were still running at this commit (run
-20, and "Closed and open").** `btb_bank` gives **SIGNOFF PASS** on run 10
+`btb_top`; its own checks all pass and the hand-off views of both revisions are
+built; the ECO top's release sign-off was still running at this commit.** `btb_bank` gives **SIGNOFF PASS** on run 10
 (setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
 **SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
 +8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
@@ -113,14 +113,12 @@ coverage on the current one), its scripted stage on the routed bank
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- Of the ECO revision's hand-off views (`make eco-handoff`), run 20 built
-  the ECO bank's; the ECO top's follow its stage (see run 20).
 - The release run (run 20) at this commit: release verdicts SIGNOFF PASS
-  for `btb_bank`, `btb_bank_eco` and `btb_top`; the ECO top's stage was
-  routing, and `btb_top_eco`'s sign-off, the ECO top's hand-off views and the
-  own checks (flat timing, port clock, scan simulation, X check, floorplan
-  checks) had not run in it. The comparison of this README with run 20 covers
-  the three levels signed off in it.
+  for `btb_bank`, `btb_bank_eco` and `btb_top`; the ECO top rebuilt with run
+  18's final report, every own check passed with the recorded figures (flat
+  timing of both revisions, port clock, scan simulation, X check, floorplan
+  checks), and all hand-off views were built; `btb_top_eco`'s release
+  sign-off was still running.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
 - The top's setup margin at SS is +0.3 ps: the corrected views charge the
