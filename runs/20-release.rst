@@ -132,3 +132,45 @@ report equals run 18's (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps at
 FF). Its hand-off views were built. ``btb_top_eco``'s release sign-off started
 at 08:53 and had passed ``frozen`` (10 of 10), LVS, crossings, placement and
 grid by 09:21.
+
+``btb_top_eco`` (started 08:53, finished 09:49)::
+
+   PASS  frozen       10 of 10 items passed, 370 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS btb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps at FF, clock-pin slew 34.8 ps,
+port skew 54.6 ps, IR drop 0.97%, 133.11 mW, 5 cells added, 2 resized and 1
+moved against run 16d: the figures of run 18.
+
+Result
+------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` ended at 09:49 UTC, 7 h 08 min
+after the start at 02:41 (the first eleven minutes at the earlier commits
+above), with no failed target. The release verdict of each configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict with ``--release``
+     - ``record`` items equal to ``runs/signoff.csv``
+   * - ``signoff/btb_bank.toml``
+     - SIGNOFF PASS
+     - 16 of 16 (run 10)
+   * - ``signoff/btb_bank_eco.toml``
+     - SIGNOFF PASS
+     - 19 of 19 (run 17e)
+   * - ``signoff/btb_top.toml``
+     - SIGNOFF PASS
+     - 17 of 17 (run 16d)
+   * - ``signoff/btb_top_eco.toml``
+     - SIGNOFF PASS
+     - 19 of 19 (run 18)
+
+Every figure of the README was compared with this run's reports: the
+sign-off figures through the ``record`` items and the lines quoted above, the
+own checks' figures through the lines quoted above. ``runs/signoff.csv`` was
+not rewritten by this run (no ``--record``).

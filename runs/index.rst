@@ -213,7 +213,7 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 20 release run from an empty build folder, with the release bars
      - 9c604ee
      - both revisions
-     - see the record: bank, ECO bank and top signed off (release verdict PASS)
+     - all four configurations signed off with the release bars (SIGNOFF PASS); own checks pass
      - bank +68.8, ECO bank +22.2, top +0.3 (sign-off)
      - 0
      - bank +11.6, ECO bank +12.0, top +8.7 (sign-off)

@@ -21,12 +21,11 @@ the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 10 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: both revisions are signed off at both levels (SIGNOFF PASS on runs
-10, 16d, 17e and 18). The release run (run 20, `make -k -j3 signoff
-SIGNOFF_FLAGS=--release` from an empty build folder at 9c604ee) has given
-the release verdict SIGNOFF PASS for `btb_bank`, `btb_bank_eco` and
-`btb_top`; its own checks all pass and the hand-off views of both revisions are
-built; the ECO top's release sign-off was still running at this commit.** `btb_bank` gives **SIGNOFF PASS** on run 10
+**Status: both revisions are signed off at both levels, and the release run
+(run 20: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from an empty build
+folder at 9c604ee, 7 h 08 min) gave the release verdict SIGNOFF PASS for all
+four configurations, with every recorded figure reproduced; its own checks
+all pass and it built the hand-off views of both revisions.** `btb_bank` gives **SIGNOFF PASS** on run 10
 (setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
 **SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
 +8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
@@ -41,10 +40,10 @@ The ECO top (run 18: run 16d retimed on the ECO bank's views by
 miss) gives **SIGNOFF PASS** (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps
 at FF, `frozen` against run 16d), and flat timing of the ECO revision passes
 (SS setup +7.1 ps, FF hold +10.1 ps).
-Run 20 rebuilt the bank (89.7 min of stages), the ECO bank (97.8 min) and
-the top (191.6 min) from the committed files; with the release bars, the
-sign-off's `record` item found every figure of the bank, the ECO bank and
-the top equal to runs 10, 17e and 16d (16, 19 and 17 items).
+Run 20 rebuilt the bank (89.7 min of stages), the ECO bank (97.8 min), the
+top (191.6 min) and the ECO top (79.5 min) from the committed files; with the
+release bars, the sign-off's `record` item found every figure of the four
+configurations equal to runs 10, 17e, 16d and 18 (16, 19, 17 and 19 items).
 
 The figures come from these databases: the bank of run 10 (stages of
 f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
@@ -109,16 +108,12 @@ model and testbench as patches (sweep 8,707 cycles and bench on the current
 ECO RTL; mutants 30 of 30 and 20 of 20 and coverage 100% of lines on the ECO
 RTL before its count limit was registered, and the sign-off's mutants and
 coverage on the current one), its scripted stage on the routed bank
-(`make eco-bank`) and the ECO bank's sign-off (SIGNOFF PASS, run 17e).
+(`make eco-bank`) and the ECO bank's sign-off (SIGNOFF PASS, run 17e); the
+ECO top (run 18); the release run from an empty build folder with the
+release bars on all four configurations (run 20).
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- The release run (run 20) at this commit: release verdicts SIGNOFF PASS
-  for `btb_bank`, `btb_bank_eco` and `btb_top`; the ECO top rebuilt with run
-  18's final report, every own check passed with the recorded figures (flat
-  timing of both revisions, port clock, scan simulation, X check, floorplan
-  checks), and all hand-off views were built; `btb_top_eco`'s release
-  sign-off was still running.
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
 - The top's setup margin at SS is +0.3 ps: the corrected views charge the
