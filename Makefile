@@ -17,6 +17,9 @@ RTL_BANK := $(sort $(wildcard rtl/bank/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 BANK_SHARED := flow/lib.tcl flow/btb_bank/settings.tcl
 TOP_SHARED := flow/lib.tcl flow/btb_top/settings.tcl
+# the top's timing-driven stages read the bank's timing views, so they rerun when the views'
+# content changes (the abstract alone stays the same when only the bank's timing moves)
+BANK_TIMING := $(BANK)/views/btb_bank_slow.lib $(BANK)/views/btb_bank_typical.lib $(BANK)/views/btb_bank_fast.lib
 
 .PHONY: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank views-bank
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
@@ -150,14 +153,14 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP)/scan.stamp
 	$(call stage,btb_top,4_regions,flow/btb_top/regions.tcl,DATABASE=$@ REGIONS=hold)
 
 $(TOP)/global_place.stamp: flow/global_place.tcl flow/scan_chains.tcl flow/btb_top/regions.tcl \
-  constraints/btb_top.func.sdc $(TOP_SHARED) FORCE
+  constraints/btb_top.func.sdc $(TOP_SHARED) $(BANK_TIMING) FORCE
 	$(stamp)
 $(TOP)/5_global_place.odb: $(TOP)/4_scan.odb $(TOP)/global_place.stamp
 	$(call stage,btb_top,5_global_place,flow/global_place.tcl)
 	$(call stage,btb_top,5_regions,flow/btb_top/regions.tcl,DATABASE=$@ REGIONS=release)
 
 $(TOP)/place.stamp: flow/btb_top/place.tcl flow/btb_top/repair.tcl flow/report.tcl constraints/btb_top.func.sdc \
-  constraints/btb_top.shift.sdc $(TOP_SHARED) FORCE
+  constraints/btb_top.shift.sdc $(TOP_SHARED) $(BANK_TIMING) FORCE
 	$(stamp)
 $(TOP)/6_place.odb: $(TOP)/5_global_place.odb $(TOP)/place.stamp
 	$(call stage,btb_top,6_place,flow/btb_top/place.tcl)

@@ -18,7 +18,7 @@ btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
 btb_bank_ROUTED := $(BANK)/9_clock_eco.odb
 btb_top_ROUTED := $(TOP)/9_hold_eco.odb
 btb_bank_SHARED := $(BANK_SHARED)
-btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion
+btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion $(BANK_TIMING)
 
 # stages from the placed database to GDS; the top has its own tree, global-route and clock ECO
 # scripts, the bank the shared ones
@@ -121,8 +121,8 @@ $(TOP)/views/btb_top.lef: $(TOP)/views.stamp
 	$(call stage,btb_top,11_views_typical,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=typical VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
 	$(call stage,btb_top,11_views_fast,flow/handoff.tcl,DATABASE=$(TOP)/final.odb VIEW_CORNER=fast VIEWS=$(@D) SDC=$(TOP)/views/btb_top.views.sdc)
 
-# the views stage writes the bank's insertion delay beside its abstract
-$(BANK)/views/btb_bank_slow.insertion: $(BANK)/views/btb_bank.lef ;
+# the views stage writes the bank's insertion delay and timing views beside its abstract
+$(BANK)/views/btb_bank_slow.insertion $(BANK_TIMING): $(BANK)/views/btb_bank.lef ;
 
 # hand-off: database, GDS, abstract, timing views, netlist, parasitics and constraints
 $(BANK)/handoff/btb_bank.gds: $(BANK)/final.gds $(BANK)/views/btb_bank.lef
