@@ -270,7 +270,7 @@ Bank timing views
 The top is timed with each bank as a macro of its Liberty view, written by
 ``write_timing_model`` from the routed bank, one corner a session.
 Compared path by path with flat timing of both netlists (run 14), such a view
-was optimistic in four ways, and each has its correction.
+is optimistic in four ways, and each has its correction.
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +296,8 @@ was optimistic in four ways, and each has its correction.
    * - ``rsp_hit`` drives logic inside the bank as well as the pin, which the
        view leaves out
      - 24 to 27 ps of setup out of the banks
-     - from run 21, a buffer at the pin that drives the port alone, placed by
-       the bank's placement stage for every output whose net also loads logic
-       inside (``rsp_hit`` only); runs 14 to 20 derated the banks' cells to
-       1.13 (SS, TT) or 1.18 (FF) on the late edge instead
+     - the banks' cells derated to 1.13 (SS, TT) or 1.18 (FF) on the late
+       edge, until a bank run puts a buffer at that pin
 
 With these, the hierarchical timing of run 14's global-route database was
 pessimistic against flat timing by 0 to 10 ps on every crossing path timed.
