@@ -220,6 +220,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - sign-off figures equal to runs 10, 17e and 16d
+   * - 21 bank tree built to the slew target at the tree stage, rsp_hit buffered at its pin
+     - 7522877
+     - btb_bank, ECO bank, top to routing
+     - bank and ECO bank sign-off FAIL (clock-pin slew 61.1 ps; 9 signal pins over 320 ps; ECO setup); top stopped in its post-route stage
+     - bank +0.6, ECO bank -5.4 (sign-off); top -19.6 (routed)
+     - ECO bank -19.0
+     - bank +8.8, ECO bank +8.4 (sign-off); top -0.6 (routed)
+     - 0
+     - 0
+     - bank 58 leaf buffers at the tree stage, 3 nets left for the post-route stage
 
 Records of the runs that decided something follow.
 
@@ -242,3 +252,4 @@ Records of the runs that decided something follow.
    18-top-eco
    19-release
    20-release
+   21-bank-tree

@@ -53,7 +53,13 @@ of 36eff6b). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
 the same stages, since later commits changed only the Makefile's sign-off
 targets and a rule for a file the views stage writes, the SPEF header date,
 the count of rerouted nets that two ECO scripts print, and documents. Run 20
-(at 9c604ee) shows it for the bank, the ECO bank and the top.
+(at 9c604ee) shows it for the bank, the ECO bank and the top. The release is
+tagged `release-1.0` (a8bfd99). Since then the flow has changed only in the
+top's timing-driven stages now depending on the content of the bank's Liberty
+views (2ef636c): in a build folder made before that commit they run again
+from the top's global placement, on the same inputs. Run 21, a bank rebuilt
+with its tree built to the slew target at the tree stage, failed its
+sign-off, and its change is not in the flow (see Closed and open).
 
 ## Targets and measured results
 
@@ -116,6 +122,14 @@ Open (`signoff/pending` is empty; these are not sign-off items):
 
 - `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
   meets its clock-pin slew only through its post-route clock stage (61 nets).
+  Run 21 tried both in one bank run (leaf buffers at the tree stage, 3 nets
+  left for the post-route stage, a buffer at `rsp_hit`'s pin, the top without
+  the late derate) and failed the bank's sign-off: clock-pin slew 61.1 ps on
+  6 pins of one of the tree builder's own leaves (23 registers on a `BUFx8`),
+  9 signal pins over 320 ps after the post-route hold repair, and routed
+  setup +0.6 ps against +28.3 ps at global route; the ECO bank on it missed
+  setup by 5.4 ps. The change is kept as `runs/21-bank-tree.diff`, and
+  `runs/21-bank-tree.rst` gives the causes and the next attempt.
 - The top's setup margin at SS is +0.3 ps: the corrected views charge the
   bank's own OCV on each path into a bank, and flat timing of the same
   databases has +8.7 ps.
