@@ -150,7 +150,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Verilator,
 Icarus and KLayout.
 
 - Test command (CI, `.ci/run`; last run on a clean clone with an empty HOME
-  passed at 79deece): `make ci`. It runs `signoff run
+  passed at 2ef636c): `make ci`. It runs `signoff run
   signoff/btb_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check
   and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
