@@ -103,11 +103,52 @@ Causes, read from the final database
   6.0 ps later than in the base bank. Why routing cost this tree so much
   more was not found in this session.
 
+Attempt 2
+---------
+
+Attempt 2 changed only the tree stage, on top of run 21's change
+(``runs/21-bank-tree-2.diff``, to be applied after ``runs/21-bank-tree.diff``):
+the far-net limit at 8 um, under the post-route stage's 10 um, so that
+legalisation leaves that stage nothing; and each ``BUFx8`` of the builder that
+drives more than 16 registers made a ``BUFx12``. It ran from run 21's placed
+bank in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS / hold FF (ps)
+     - note
+   * - clock tree, after repair
+     - +81.5 / -8.8
+     - 72 leaf buffers, 17 leaves made ``BUFx12``; 13 hold buffers
+   * - global route, after repair
+     - +61.6 / +11.7
+     - no setup repair needed (+61.6 ps before it too)
+   * - detailed route, extracted
+     - +63.3 / +4.1
+     - 2,816 s on 8 threads
+   * - post-route clock stage
+     - not finished
+     - one net left (``clknet_leaf_83318``, 12 registers 10.3 um from its
+       driver), and its hold repair at 22 ps of margin removed 2,698 wires
+       for routing again
+
+Routed, attempt 2 keeps the setup margin of release 1.0's bank (+63.4 ps at
+the same point), so run 21's setup loss came with its tree rather than with
+the leaf buffers as such. Its post-route stage was still routing, and its
+sign-off had not started, when this session had to land; neither the clock
+slew nor the signal slew of the sign-off is known for it.
+
 Next attempt
 ------------
 
-Attempt 2 (branch work, not in the flow): the tree stage's far-net limit at
-8 um, under the post-route stage's 10 um, so that legalisation leaves it
-nothing; builder leaves with more than 16 registers made ``BUFx12``; the rest
-as run 21. Its result is given below if it was reached before this record
-was committed.
+The post-route stage still finds a net just over its limit and then repairs
+hold on the whole bank with 22 ps of margin, which reroutes some 2,700 nets.
+``clknet_leaf_83318`` is probably the tree stage's ninth leaf (index 8, 12
+registers, 8.1 um from the builder's buffer), its name made unique by the
+database and its buffer legalised away from the registers' centre; this was
+not checked. The next run should check it, keep each leaf buffer within the
+limit after legalisation, and repair hold in the post-route stage only at the
+registers that its buffers delay, then run the bank's sign-off, and, if it passes, the ECO bank, the top
+without the late derate, the ECO top and a release run.

@@ -230,6 +230,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - bank 58 leaf buffers at the tree stage, 3 nets left for the post-route stage
+   * - 21 attempt 2: leaf limit 8 um, large builder leaves made BUFx12
+     - 7522877 with runs/21-bank-tree-2.diff
+     - btb_bank
+     - routed; post-route stage not finished, no sign-off
+     - +63.3 (routed)
+     - 0
+     - +4.1 (routed)
+     - 0
+     - --
+     - 72 leaf buffers, 1 net left for the post-route stage
 
 Records of the runs that decided something follow.
 
