@@ -129,16 +129,17 @@ bank in a build folder of its own.
      - +63.3 / +4.1
      - 2,816 s on 8 threads
    * - post-route clock stage
-     - not finished
-     - one net left (``clknet_leaf_83318``, 12 registers 10.3 um from its
+     - +73.7 / +10.4
+     - one net buffered (``clknet_leaf_83318``, 12 registers 10.3 um from its
        driver), and its hold repair at 22 ps of margin removed 2,698 wires
-       for routing again
+       for routing again; 2,441 s
 
 Routed, attempt 2 keeps the setup margin of release 1.0's bank (+63.4 ps at
-the same point), so run 21's setup loss came with its tree rather than with
-the leaf buffers as such. Its post-route stage was still routing, and its
-sign-off had not started, when this session had to land; neither the clock
-slew nor the signal slew of the sign-off is known for it.
+the same point, and +73.7 against +68.8 ps after the post-route stage), so
+run 21's setup loss came with its tree rather than with the leaf buffers as
+such. Its finish stage ended, and its sign-off had just started, when this
+session had to land; neither the clock slew nor the signal slew of the
+sign-off is known for it.
 
 Next attempt
 ------------

@@ -233,10 +233,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 21 attempt 2: leaf limit 8 um, large builder leaves made BUFx12
      - 7522877 with runs/21-bank-tree-2.diff
      - btb_bank
-     - routed; post-route stage not finished, no sign-off
-     - +63.3 (routed)
+     - finished; no sign-off
+     - +73.7 (after the post-route stage; routed +63.3)
      - 0
-     - +4.1 (routed)
+     - +10.4 (after the post-route stage; routed +4.1)
      - 0
      - --
      - 72 leaf buffers, 1 net left for the post-route stage

@@ -129,9 +129,10 @@ Open (`signoff/pending` is empty; these are not sign-off items):
   9 signal pins over 320 ps after the post-route hold repair, and routed
   setup +0.6 ps against +28.3 ps at global route; the ECO bank on it missed
   setup by 5.4 ps. A second attempt (leaf limit 8 um at the tree stage,
-  builder leaves over 16 registers made `BUFx12`) routed with setup +63.3 ps
-  and hold +4.1 ps at FF, left one net for the post-route stage, and had not
-  reached sign-off when this session ended. Both changes are kept as
+  builder leaves over 16 registers made `BUFx12`) left one net for the
+  post-route stage and finished with setup +73.7 ps at SS and hold +10.4 ps
+  at FF in the flow's own report; its sign-off had not run when this session
+  ended. Both changes are kept as
   `runs/21-bank-tree.diff` and `runs/21-bank-tree-2.diff`, and
   `runs/21-bank-tree.rst` gives the causes and the next attempt.
 - The top's setup margin at SS is +0.3 ps: the corrected views charge the
