@@ -106,9 +106,7 @@ if {[llength [get_lib_cells -quiet */btb_bank]]} {
   set_clock_uncertainty -hold [expr {8 + [lindex $bank_margin 1]}] [get_pins u_bank*/clk]
 
   # the view has one clock-to-output arc, the latest, so its early edge is derated further to
-  # reach the earliest. The late edge covers rsp_hit, whose net also loads logic inside the
-  # bank: the view drives the top from the bank's buffer without that wire, so the first top
-  # cell is given a faster edge than it gets.
+  # reach the earliest. Every output of the bank is driven by a cell that drives the pin alone
+  # (rsp_hit by a buffer at its pin), so the late edge needs no correction.
   set_timing_derate -early -cell_delay 0.92 [get_cells u_bank*]
-  set_timing_derate -late -cell_delay [dict get {slow 1.13 typical 1.13 fast 1.18} $bank_role] [get_cells u_bank*]
 }

@@ -58,24 +58,6 @@ proc place_new_cells {statuses} {
   }
 }
 
-# buffers, placed by moving only themselves
-set statuses {}
-foreach inst [$block getInsts] {
-  dict set statuses $inst [$inst getPlacementStatus]
-}
-set pins_before [net_pins]
-global_route -start_incremental
-set index 0
-foreach entry $far_nets {
-  lassign $entry net sinks center_x center_y distance
-  set pins [lmap iterm $sinks {string cat [[$iterm getInst] getName]/CLK}]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
-    -location [list $center_x $center_y] -buffer_name clkeco_$index -net_name clknet_eco_$index
-  puts [format "%s: buffer for %d registers %.1f um from the driver" [$net getName] [llength $sinks] $distance]
-  incr index
-}
-place_new_cells $statuses
-
 proc reroute_changed {pins_before} {
   set rerouted 0
   dict for {net pins} [net_pins] {
@@ -96,16 +78,38 @@ proc cell_statuses {} {
   return $statuses
 }
 
-# the buffered registers are clocked later, so hold into them is mended before routing. A
-# first trial with 12 ps of margin on placement parasitics left one endpoint at -2 ps once
-# routed, so the margin here is 22 ps.
-estimate_parasitics -placement
-set statuses [cell_statuses]
-repair_hold [expr {$hold_margin + 16}]
-place_new_cells $statuses
-reroute_changed $pins_before
-global_route -end_incremental -congestion_report_file $build/9_clock_eco_congestion.rpt
-detailed_route -output_drc $build/9_clock_eco_drc.rpt -verbose 1
+# the tree stage gives such nets a leaf buffer already, so this stage buffers only what
+# routing leaves; with none left, the routed database passes on unchanged
+if {[llength $far_nets]} {
+  # buffers, placed by moving only themselves
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  set index 0
+  foreach entry $far_nets {
+    lassign $entry net sinks center_x center_y distance
+    set pins [lmap iterm $sinks {string cat [[$iterm getInst] getName]/CLK}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+      -location [list $center_x $center_y] -buffer_name clkeco_$index -net_name clknet_eco_$index
+    puts [format "%s: buffer for %d registers %.1f um from the driver" [$net getName] [llength $sinks] $distance]
+    incr index
+  }
+  place_new_cells $statuses
+
+  # the buffered registers are clocked later, so hold into them is mended before routing. A
+  # first trial with 12 ps of margin on placement parasitics left one endpoint at -2 ps once
+  # routed, so the margin here is 22 ps.
+  estimate_parasitics -placement
+  set statuses [cell_statuses]
+  repair_hold [expr {$hold_margin + 16}]
+  place_new_cells $statuses
+  reroute_changed $pins_before
+  global_route -end_incremental -congestion_report_file $build/9_clock_eco_congestion.rpt
+  detailed_route -output_drc $build/9_clock_eco_drc.rpt -verbose 1
+}
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(DATABASE_OUT)

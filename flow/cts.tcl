@@ -158,6 +158,72 @@ foreach iterm $sram_pins {
   puts "$pin on [$tap getName], latency [format %.1f [get_property [get_pins $pin] arrival_max_rise]] ps at the slow corner"
 }
 
+# clock nets whose driver stands far from its registers: the builder's branch buffers drive
+# some scattered groups behind the clock gates directly, which gave up to 93 ps of clock slew
+# at the typical corner once the bank was routed (run 07), and a post-route stage then had to
+# buffer 61 such nets (run 10). Here each gets a buffer at its registers' centre before
+# legalisation, as at the top. Limit: a BUFx8 leaf drives its registers through at most
+# far_distance of wire; at 10 um on M5 that is under 2 fF and 1 ps of wire delay, so the
+# leaf's slew stays its own (about 20 ps for a dozen registers at the slow corner, against
+# 60 ps at the typical one).
+# The limit here is 8 um, under the post-route stage's 10 um, because legalisation moved leaf
+# buffers by up to 2.5 um and run 21's post-route stage found three nets at 10.1 to 10.5 um.
+set far_distance 8.0
+set far_count 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set center_x [expr {$sum_x / [llength $sinks] / 1000.0}]
+  set center_y [expr {$sum_y / [llength $sinks] / 1000.0}]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {abs($x / 1000.0 - $center_x) + abs($y / 1000.0 - $center_y)}]
+  if {$distance <= $far_distance} continue
+  set pins [lmap iterm $sinks {string cat [[$iterm getInst] getName]/CLK}]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+    -location [list $center_x $center_y] -buffer_name clkleaf_$far_count -net_name clknet_leaf_$far_count
+  puts [format "%s: leaf buffer for %d registers %.1f um from the driver" [$net getName] [llength $sinks] $distance]
+  incr far_count
+}
+puts "clock nets given a leaf buffer at their registers: $far_count"
+
+# a BUFx8 of the builder that drives more than 16 registers is made a BUFx12: in run 21 one
+# with 23 registers 4.6 um away gave 61.2 ps of clock slew at the typical corner once routed,
+# and the other leaves, with 16 or fewer, stayed under 60 ps
+set strong_count 0
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers <= 16} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_L"} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  incr strong_count
+}
+puts "leaf buffers with more than 16 registers made BUFx12: $strong_count"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -179,6 +245,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_stage 7_cts [concat [slack_lines func] \
+  [list "clock nets given a leaf buffer at their registers: $far_count"] \
+  [list "leaf buffers with more than 16 registers made BUFx12: $strong_count"] \
   [list "utilization [format %.2f [expr {100 * [core_utilization]}]] %"]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/7_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/7_cts_hold.rpt

@@ -14,7 +14,13 @@ report_stage 8_global_route_before_repair [slack_lines func]
 
 # repair on global-route parasitics, with each legalised cell routed again
 repair_design_all
-repair_setup
+# setup with 20 ps of margin: the route moved the worst setup slack by up to 4 ps from global
+# route (runs 06 and 07), and the tree of run 21 left the worst path, whose launch is clocked
+# 35 ps after its capture, at +5.9 ps here, where run 10 had +66.5 ps
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
+repair_timing -setup -setup_margin 20 -repair_tns 100
+unset_dont_touch $clock_gates
 # hold fell by 5 ps from global route to the extracted routed bank, so that much more margin
 # is repaired here
 repair_hold [expr {$hold_margin + 6}]
