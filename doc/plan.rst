@@ -296,8 +296,9 @@ is optimistic in four ways, and each has its correction.
    * - ``rsp_hit`` drives logic inside the bank as well as the pin, which the
        view leaves out
      - 24 to 27 ps of setup out of the banks
-     - the banks' cells derated to 1.13 (SS, TT) or 1.18 (FF) on the late
-       edge, until a bank run puts a buffer at that pin
+     - a ``BUFx4`` at the pin that drives the port alone, placed at the bank's
+       placement stage (run 22); until then the banks' cells were derated to
+       1.13 (SS, TT) or 1.18 (FF) on the late edge
 
 With these, the hierarchical timing of run 14's global-route database was
 pessimistic against flat timing by 0 to 10 ps on every crossing path timed.
@@ -777,6 +778,13 @@ gate directly and stands more than 10 um from the group's centre, a leaf
 buffer (``BUFx8``) is placed at that centre before legalisation.
 At 10 um of M5 the leaf's wire adds under 2 fF, so the leaf's slew is its
 own, about 20 ps for a dozen registers at SS.
+In the bank the limit is 8 um, under the post-route stage's 10 um, because
+legalisation moved leaf buffers by up to 2.5 um and left three nets at 10.1
+to 10.5 um in run 21; and a builder's ``BUFx8`` that drives more than 16
+registers is made a ``BUFx12``, because one with 23 registers gave 61.1 ps at
+TT in run 21 while those with 16 or fewer stayed under 60 ps.
+That left the bank's post-route stage one net in run 21's second attempt,
+against 61 in run 10.
 The stage after detailed routing that buffers such nets stays for what
 routing leaves, and its count is recorded with each run.
 That stage also gives a register whose clock pin is over 60 ps at SS on the
