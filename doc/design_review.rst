@@ -8,6 +8,8 @@ Every fix below is part of the Design plan and the Interface specification.
 Rows 10 and 11 were found later by reading the plan, and rows 12 to 14 by a
 review of the changed floorplan and clock plan (run 14) that worked cases
 through the requirements and the plan alone.
+Rows 15 and 16 come from a review of the same kind of the bank's tree rules
+and the buffer at ``rsp_hit``'s pin (run 22).
 The last column names the testbench run (``test=NAME``) or the layout run that
 covers each fix.
 
@@ -173,3 +175,24 @@ covers each fix.
        pins, inside the top's share, and says that the default wire makes the
        120 um limit err short.
      - run 14's flat timing, setup into ``u_bank0`` +27.8 ps and ``u_bank2`` +33.3 ps at SS
+   * - 15
+     - A gated register group with registers on both sides of an SRAM has its
+       centre inside the macro, so the leaf buffer meant for that centre is
+       legalised to one side, 8 to 17 um from it, beyond both the tree stage's
+       8 um and the post-route stage's 10 um.
+     - medium
+     - Not changed in the flow: the post-route stage buffers such a net and
+       counts it. Splitting the group into one leaf for each free area is
+       the next change of the bank's tree stage.
+     - run 22: one net (12 ``u_update`` registers at x = 37 to 42 um and 65
+       to 70 um, either side of T0) left 10.3 um from its leaf and buffered
+       after routing; clock-pin slew 48.0 ps at TT at sign-off
+   * - 16
+     - The 8 um limit leaves 2 um for legalisation, against moves of up to
+       2.5 um seen in run 21, so a builder's buffer 7.8 um from its group can
+       end at 10.3 um.
+     - low
+     - Not changed in the flow: such a net costs one more buffer in the
+       post-route stage, not a slew miss. A limit of 7.5 um, or the distance
+       measured again after legalisation, would close it.
+     - run 22: the post-route stage found no net of this kind

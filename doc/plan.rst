@@ -783,8 +783,9 @@ legalisation moved leaf buffers by up to 2.5 um and left three nets at 10.1
 to 10.5 um in run 21; and a builder's ``BUFx8`` that drives more than 16
 registers is made a ``BUFx12``, because one with 23 registers gave 61.1 ps at
 TT in run 21 while those with 16 or fewer stayed under 60 ps.
-That left the bank's post-route stage one net in run 21's second attempt,
-against 61 in run 10.
+That left the bank's post-route stage one net in run 22, against 61 in run
+10: a group of 12 registers on both sides of T0, whose centre lies inside the
+macro, so that its leaf was legalised 10.3 um away (Design review, row 15).
 The stage after detailed routing that buffers such nets stays for what
 routing leaves, and its count is recorded with each run.
 That stage also gives a register whose clock pin is over 60 ps at SS on the
