@@ -153,3 +153,7 @@ not checked. The next run should check it, keep each leaf buffer within the
 limit after legalisation, and repair hold in the post-route stage only at the
 registers that its buffers delay, then run the bank's sign-off, and, if it passes, the ECO bank, the top
 without the late derate, the ECO top and a release run.
+
+Attempt 2's bank went into the flow unchanged at 2320b68 and passed its
+sign-off in run 22 (clock-pin slew 48.0 ps at TT, no signal pin over its
+limit), whose record carries it through the ECO bank and the top.

@@ -233,7 +233,7 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 21 attempt 2: leaf limit 8 um, large builder leaves made BUFx12
      - 7522877 with runs/21-bank-tree-2.diff
      - btb_bank
-     - finished; no sign-off
+     - finished; sign-off PASS in run 22
      - +73.7 (after the post-route stage; routed +63.3)
      - 0
      - +10.4 (after the post-route stage; routed +4.1)
@@ -263,3 +263,4 @@ Records of the runs that decided something follow.
    19-release
    20-release
    21-bank-tree
+   22-bank-tree-chain

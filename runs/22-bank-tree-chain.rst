@@ -1,0 +1,119 @@
+Run 22: the bank's tree built at the tree stage, through the whole chain
+========================================================================
+
+Run 22 takes the bank of run 21's second attempt into the flow (2320b68) and
+rebuilds what depends on it: the ECO bank, the top on the new bank views
+without the late derate of the bank cells, the ECO top, and every sign-off
+and own check, by ``make -k -j3 signoff`` at 2320b68. The bank's stages were
+not run again: its database had been built at 719b198, whose flow and
+constraint files are those of 2320b68, and every stamp of the bank matched
+their content, so ``make`` reused them.
+
+The bank's changes against release 1.0 are three (Design plan, Clocks):
+
+- a ``BUFx4`` at ``rsp_hit``'s pin, placed at the placement stage, drives the
+  port alone, since that output's net also loads logic inside the bank;
+- at the tree stage, a clock net whose registers' centre stands more than
+  8 um from its driver gets a ``BUFx8`` leaf at that centre, and a builder's
+  ``BUFx8`` with more than 16 registers is made a ``BUFx12``;
+- setup is repaired with 20 ps of margin at global route.
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 10 (release 1.0): setup SS / hold FF (ps)
+     - run 22: setup SS / hold FF (ps)
+     - note on run 22
+   * - clock tree, after repair
+     - +118.2 / -5.3
+     - +81.5 / -8.8
+     - 72 leaf buffers, 17 leaves made ``BUFx12``
+   * - global route, after repair
+     - +66.5 / +12.0
+     - +61.6 / +11.7
+     - no setup repair needed
+   * - detailed route, extracted
+     - +63.4 / +3.6
+     - +63.3 / +4.1
+     - 2,816 s on 8 threads
+   * - post-route clock stage
+     - +68.8 / +9.5 (61 nets buffered)
+     - +73.7 / +10.4 (1 net buffered)
+     - its hold repair at 22 ps of margin removed 2,698 wires for routing
+       again; 2,441 s
+
+The one net left for the post-route stage is ``clknet_leaf_83318``: its 12
+``u_update`` registers stand at x = 37 to 42 um and 65 to 70 um, on both sides
+of T0 (x = 46.0 to 62.8 um), so their centre lies inside the macro and the
+leaf buffer was legalised to the west side, 10.3 um from it, already at the
+tree stage (Design review, row 15).
+
+The bank's sign-off in run 22 (``--record``)::
+
+   PASS  clocks       10 of 10 items passed
+           slew/func/TT: 47.986 ps (at most 60), u_plru.g_group[11].g_row[2].row[3]$_SDFF_PP0_/CLK; 0 of 3250 pins over
+           port_skew/func/SS/clk: 0.023751 ns (at most 0.0588); 0 of 226 port registers over
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst place1554/A 0.3132 ns (at most 0.32)
+           port_buffers: 0 ports meet logic with no buffer or pad between
+   SIGNOFF PASS btb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 10 (release 1.0)
+     - run 22
+   * - setup slack, func SS
+     - +68.8 ps
+     - +73.7 ps
+   * - hold slack
+     - +11.6 ps
+     - +11.5 ps
+   * - clock-pin slew, TT
+     - 53.4 ps
+     - 48.0 ps
+   * - port skew, SS
+     - 28.8 ps
+     - 23.8 ps
+   * - clock skew, SS (the command's ``clock_skew_ns``)
+     - 83.1 ps
+     - 105.4 ps
+   * - clock insertion, SS / FF
+     - 262.7 / 153.3 ps
+     - 262.7 / 153.8 ps
+   * - IR drop
+     - 0.48 %
+     - 0.48 %
+   * - power
+     - 28.58 mW
+     - 28.58 mW
+
+The whole tree's skew rose from 83.1 to 105.4 ps: the leaf buffers are put in
+after the builder has balanced the tree, so their registers are clocked a
+buffer later than their neighbours, and no step balances them again. No
+sign-off limit applies to it, and setup and hold both kept their margins, but
+it is a weakness of this tree and is listed in the README.
+
+ECO bank
+--------
+
+``make eco-bank`` applied the patch to run 22's bank as to release 1.0's: 55
+gates and 6 registers added, 206 pins of the base moved to a changed signal.
+Routed, the ECO bank stood at setup +33.5 ps at SS and hold +0.2 ps at FF; the
+last hold stage gave one scan input (``u_plru.g_group[9].g_row[10].row[4]``,
+0.2 ps) a buffer and routed two nets again, which took the detailed router
+34 minutes on 4 threads (2,374 s for the stage). Its sign-off (``--record``)::
+
+   PASS  slack   setup/func/SS: 0.03386 ns (at least 0), u_walker.write_request$_SDFFE_PP0P_/QN to g_upper.u_tag1.u_macro/wd_in[17]
+                 hold/func/FF: 0.011026 ns (at least 0)
+   PASS  clocks  slew/func/TT: 47.995 ps (at most 60); 0 of 3256 pins over
+   PASS  goals   eco_cells_added_moved 67 (at most 200); bench_max_sweep_cycles 8707 (at most 9000)
+   SIGNOFF PASS btb_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+against release 1.0's ECO bank (run 17e): setup +22.2 ps, hold +12.0 ps, 67
+cells, 8,707 cycles, 28.60 mW (28.60 mW here).
