@@ -18,7 +18,7 @@ The picture is the routed top of run 16d (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
 the middle channel, the update input in the south band, the register port in
 the north band, and the context table, merge, indirect table and output logic
-in the east column (Design plan, Top outline). The routed bank of run 10 is in
+in the east column (Design plan, Top outline). The routed bank of run 22 is in
 `doc/img/btb_bank_routed.png`.
 
 **Status: both revisions are signed off at both levels, and the release run
