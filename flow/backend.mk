@@ -16,7 +16,7 @@ btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
 btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
 btb_bank_ROUTED := $(BANK)/9_clock_eco.odb
-btb_top_ROUTED := $(TOP)/9_hold_eco.odb
+btb_top_ROUTED := $(TOP)/9_vt_eco.odb
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion $(BANK_TIMING)
 
@@ -73,6 +73,13 @@ $(TOP)/hold_eco.stamp: flow/hold_eco.tcl flow/btb_top/route_retry.tcl constraint
 
 $(TOP)/9_hold_eco.odb: $(TOP)/9_clock_eco.odb $(TOP)/hold_eco.stamp
 	$(call stage,btb_top,9_hold_eco,flow/hold_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
+
+# the top's last setup misses, their paths' cells made SLVT on the routed database
+$(TOP)/vt_eco.stamp: flow/vt_eco.tcl constraints/btb_top.func.sdc $(btb_top_SHARED) FORCE
+	$(stamp)
+
+$(TOP)/9_vt_eco.odb: $(TOP)/9_hold_eco.odb $(TOP)/vt_eco.stamp
+	$(call stage,btb_top,9_vt_eco,flow/vt_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 $(eval $(call backend,btb_bank))
 $(eval $(call backend,btb_top))

@@ -117,3 +117,84 @@ last hold stage gave one scan input (``u_plru.g_group[9].g_row[10].row[4]``,
 
 against release 1.0's ECO bank (run 17e): setup +22.2 ps, hold +12.0 ps, 67
 cells, 8,707 cycles, 28.60 mW (28.60 mW here).
+
+Top
+---
+
+The top was rebuilt from global placement, since its timing-driven stages
+read the bank's Liberty views, which changed; synthesis to the scan stage
+was reused from run 21's top, whose inputs were the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, worst slack (ps)
+     - run 16d (release 1.0) SS setup
+     - run 16d FF hold
+     - run 22 SS setup
+     - run 22 FF hold
+   * - tree, after balance
+     - +6.4
+     - +5.4
+     - +6.6
+     - +1.8
+   * - global route, before repair
+     - -102.5
+     - -87.6
+     - -7.6
+     - -82.7
+   * - global route, after repair
+     - -17.9
+     - -5.4
+     - -73.7
+     - +7.3
+   * - detailed route
+     - -23.7
+     - -15.9
+     - -27.2
+     - -5.1
+   * - post-route stage
+     - +0.4
+     - +4.8
+     - -7.6
+     - +7.9
+   * - SLVT stage (new)
+     - --
+     - --
+     - +7.9
+     - +7.9
+
+Global routing had no overflow (414,139 um). Without the late derate the
+bank outputs' setup no longer binds: before repair at global route the
+worst path was -7.6 ps against -102.5 ps in run 16. The hold repair at
+global route then cost setup (-73.7 ps after it, RSZ-0064 left some hold
+endpoints within margin), and the post-route stage, which repairs setup and
+hold on the routed parasitics (5,125 s in run 20), took 7,307 s here: its
+detailed route stopped twice on a pin without access point (DRT-1231) and
+was run again each time with the nets at those pins cleared. It ended at
+-7.6 ps on two paths into the banks' inputs, where its buffering had failed
+(RSZ-0075, ``makeBufferedNet failed`` for ``u_context.current_tag[1]`` and
+``u_context.dead_mask[15]``)::
+
+   u_context.current_tag[1]$_SDFFE_PP0P_ -> u_bank2/upd_valid   -7.6 ps (func SS)
+   u_context.dead_mask[1]$_SDFF_PP1_     -> u_bank0/sweep_dead[1]   -1.5 ps (func SS)
+
+A new scripted stage on the routed database (``9_vt_eco``, after the last
+hold stage) takes every path within 5 ps of a setup miss and makes the LVT
+cells on it SLVT. The two flavours share their layout but for the threshold
+implant, so nothing moves and nothing is routed again; the stage fails if
+hold in either mode at either corner ends worse than before and under the
+6 ps hold margin. On run 22's top it changed 53 cells on 4 paths in one
+round, in 44 s::
+
+   before  func slow: setup wns -7.6 ps tns -9.1 ps, hold wns 8.8 ps
+   cells made SLVT: 53
+           func slow: setup wns 7.9 ps tns 0.0 ps, hold wns 8.8 ps
+           func fast: hold wns 7.9 ps
+   hold, both modes and corners: 7.9 ps before, 7.9 ps after
+
+The guard on hold has not yet been seen to fail on a bad input.
+
+The ECO top (``make eco-top``) retimed run 22's top on the ECO bank's views
+and found nothing to repair (setup +6.7 ps at SS, hold +8.8 ps at SS and
++8.9 ps at FF), so it is run 22's top with the ECO bank's views, in 132 s.

@@ -67,26 +67,9 @@ reason = "scan flops replace the plain flops and the chains are stitched after g
 [frozen]
 start = "build/btb_top/final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = [
-  "hold13909",
-  "hold13910",
-  "hold13911",
-  "hold13912",
-  "hold13913",
-  "hold9988",
-  "hold10075",
-  "hold10179",
-  "hold12450",
-  "hold12483",
-  "place5393",
-  "place6267",
-  "FILLER_*",
-]
-reason = """The ECO bank's views break one setup path of the base top by 0.9 ps (u_context.current_tag[1] into
-u_bank2/upd_valid), so make eco-top repairs the routed top as an ECO (run 18): place5393 is upsized and moves
-0.4 um within its row, place6267 changes threshold voltage, and five hold buffers (hold13909 to hold13913) are
-added in front of the existing hold buffers hold9988, hold10075, hold10179, hold12450 and hold12483, whose inputs
-they now drive. The fill cells are removed before repair and placed again after it."""
+except = []
+reason = """The ECO changes only the banks. make eco-top retimes the routed top on the ECO bank's views and repairs
+what they break; on run 22's top it found nothing to repair (setup +6.7 ps at SS), so no cell of the top changes."""
 
 [[goal]]
 figure = "bench_max_sweep_cycles"
