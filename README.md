@@ -21,47 +21,59 @@ the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 22 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: both revisions are signed off at both levels, and the release run
-(run 20: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from an empty build
-folder at 9c604ee, 7 h 08 min) gave the release verdict SIGNOFF PASS for all
-four configurations, with every recorded figure reproduced; its own checks
-all pass and it built the hand-off views of both revisions.** `btb_bank` gives **SIGNOFF PASS** on run 10
-(setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and `btb_top` gives
-**SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold +16.0 ps at SS and
-+8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%,
-DRC, LVS and routing clean), with the bank's views carrying the corrections
-of the Design plan (section "Bank timing views"). Flat timing of run 16d with
-run 10's banks passes at SS and FF, and on the 160 crossing paths compared
-the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The ECO bank
-(run 17e) gives **SIGNOFF PASS** (67 cells added, none moved; setup +22.2 ps,
-hold +12.0 ps; sweep 8,707 cycles under full load).
-The ECO top (run 18: run 16d retimed on the ECO bank's views by
-`make eco-top`; 3 cells resized and 5 hold buffers added for a 0.9 ps setup
-miss) gives **SIGNOFF PASS** (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps
-at FF, `frozen` against run 16d), and flat timing of the ECO revision passes
-(SS setup +7.1 ps, FF hold +10.1 ps).
-Run 20 rebuilt the bank (89.7 min of stages), the ECO bank (97.8 min), the
-top (191.6 min) and the ECO top (79.5 min) from the committed files; with the
-release bars, the sign-off's `record` item found every figure of the four
-configurations equal to runs 10, 17e, 16d and 18 (16, 19, 17 and 19 items).
+**Status: release 1.0 is signed off in both revisions at both levels. Its
+release run (run 20: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from an
+empty build folder at 9c604ee, 7 h 08 min) gave the release verdict SIGNOFF
+PASS for all four configurations, with every recorded figure reproduced; its
+own checks all pass and it built the hand-off views of both revisions. It is
+tagged `release-1.0` (a8bfd99).** In release 1.0 `btb_bank` gives
+**SIGNOFF PASS** on run 10 (setup +68.8 ps, hold +11.6 ps, IR drop 0.48%) and
+`btb_top` gives **SIGNOFF PASS** on run 16d (setup +0.3 ps at SS, hold
++16.0 ps at SS and +8.7 ps at FF, clock-pin slew 34.8 ps, port skew 52.9 ps,
+IR drop 0.97%, DRC, LVS and routing clean), with the bank's views carrying
+the corrections of the Design plan (section "Bank timing views"). Flat timing
+of run 16d with run 10's banks passes at SS and FF, and on the 160 crossing
+paths compared the hierarchical timing is pessimistic by 0.9 to 12.5 ps. The
+ECO bank (run 17e) gives **SIGNOFF PASS** (67 cells added, none moved; setup
++22.2 ps, hold +12.0 ps; sweep 8,707 cycles under full load). The ECO top
+(run 18: run 16d retimed on the ECO bank's views by `make eco-top`; 3 cells
+resized and 5 hold buffers added for a 0.9 ps setup miss) gives **SIGNOFF
+PASS** (setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps at FF, `frozen`
+against run 16d), and flat timing of the ECO revision passes (SS setup
++7.1 ps, FF hold +10.1 ps). Release 1.0's databases are the bank of run 10
+(stages of f8c10cf), the top of run 16d (stages to the post-route stage as
+at da33f0c, the last hold and finish stages of 28aaa94), the ECO bank of run
+17e and the ECO top of run 18 (at 28aaa94); `runs/index.rst` gives each
+run's commit.
 
-The figures come from these databases: the bank of run 10 (stages of
-f8c10cf), the top of run 16d (stages to the post-route stage as at da33f0c,
-the last hold and finish stages of 28aaa94), the ECO bank of run 17e (at
-28aaa94), the ECO top of run 18 (at 28aaa94, signed off with the frozen table
-of 36eff6b). `runs/index.rst` gives each run's commit; `make` at HEAD rebuilds
-the same stages, since later commits changed only the Makefile's sign-off
-targets and a rule for a file the views stage writes, the SPEF header date,
-the count of rerouted nets that two ECO scripts print, and documents. Run 20
-(at 9c604ee) shows it for the bank, the ECO bank and the top. The release is
-tagged `release-1.0` (a8bfd99). Since then the flow has changed only in the
-top's timing-driven stages now depending on the content of the bank's Liberty
-views (2ef636c): in a build folder made before that commit they run again
-from the top's global placement, on the same inputs. Run 21, a bank rebuilt
-with its tree built to the slew target at the tree stage, failed its
-sign-off, and its change is not in the flow (see Closed and open).
+**The flow at HEAD differs from release 1.0 in the bank (2320b68): its clock
+tree is built to the 60 ps slew target at the tree stage, `rsp_hit` has a
+buffer at its pin, and the top's constraints drop the late derate that stood
+in for that buffer.** Run 22 (`make -k -j3 signoff` at 2320b68, the bank's
+stages reused from a build of the same flow files) gives, at HEAD's flow:
+
+- `btb_bank` **SIGNOFF PASS** (setup +73.7 ps, hold +11.5 ps, clock-pin slew
+  48.0 ps at TT, port skew 23.8 ps, IR drop 0.48%, 28.58 mW), with one clock
+  net left for the post-route clock stage where release 1.0's bank had 61;
+- `btb_bank_eco` **SIGNOFF PASS** (67 cells added or moved, setup +33.9 ps,
+  hold +11.0 ps, sweep 8,707 cycles);
+- `btb_top` rebuilt from global placement on the new bank views, with a new
+  scripted stage that makes the cells of the last setup paths SLVT on the
+  routed database (53 cells, -7.6 to +7.9 ps at SS in the flow's report):
+  its sign-off had passed every class that had ended (slack with setup +7.9 ps at SS and hold +8.8 ps at SS and +8.9 ps at FF in its reports, clocks, electrical, DRC, LVS, power and the rest) and was still in its IR-drop and routing checks when this session landed;
+- the ECO top (`make eco-top` found nothing to repair: setup +6.7 ps, hold
+  +8.9 ps at FF): its sign-off was running when this session landed, after a
+  first one had failed only `frozen`, whose table still listed run 18's
+  changes (now emptied).
+
+`runs/signoff.csv` holds run 22's records for `btb_bank` and `btb_bank_eco`
+; the top's and the ECO top's rows are still release 1.0's. A release run from an empty build folder at HEAD has not been
+made, so HEAD's flow is not yet released.
 
 ## Targets and measured results
+
+The table gives release 1.0's figures, each with its run; run 22's, at
+HEAD's flow, are in the status above and in its run record.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -116,28 +128,33 @@ RTL before its count limit was registered, and the sign-off's mutants and
 coverage on the current one), its scripted stage on the routed bank
 (`make eco-bank`) and the ECO bank's sign-off (SIGNOFF PASS, run 17e); the
 ECO top (run 18); the release run from an empty build folder with the
-release bars on all four configurations (run 20).
+release bars on all four configurations (run 20); the bank's tree built to
+the clock-pin slew target at the tree stage (one net left for the post-route
+clock stage, against 61) and a buffer at `rsp_hit`'s pin, with the bank and
+the ECO bank signed off on them (run 22).
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- `rsp_hit` needs a buffer at its pin in a new bank run, and the bank still
-  meets its clock-pin slew only through its post-route clock stage (61 nets).
-  Run 21 tried both in one bank run (leaf buffers at the tree stage, 3 nets
-  left for the post-route stage, a buffer at `rsp_hit`'s pin, the top without
-  the late derate) and failed the bank's sign-off: clock-pin slew 61.1 ps on
-  6 pins of one of the tree builder's own leaves (23 registers on a `BUFx8`),
-  9 signal pins over 320 ps after the post-route hold repair, and routed
-  setup +0.6 ps against +28.3 ps at global route; the ECO bank on it missed
-  setup by 5.4 ps. A second attempt (leaf limit 8 um at the tree stage,
-  builder leaves over 16 registers made `BUFx12`) left one net for the
-  post-route stage and finished with setup +73.7 ps at SS and hold +10.4 ps
-  at FF in the flow's own report; its sign-off had not run when this session
-  ended. Both changes are kept as
-  `runs/21-bank-tree.diff` and `runs/21-bank-tree-2.diff`, and
-  `runs/21-bank-tree.rst` gives the causes and the next attempt.
-- The top's setup margin at SS is +0.3 ps: the corrected views charge the
-  bank's own OCV on each path into a bank, and flat timing of the same
-  databases has +8.7 ps.
+- HEAD's flow (run 22) has not had a release run from an empty build folder.
+  Run 22 reused the bank's stages from a build of the same flow files in
+  another folder and the top's synthesis to scan stages from run 21, with
+  every stamp matching; the project's own checks (flat timing, port clock, scan
+  shift simulation, floorplan and four-state checks) were not run on run 22's
+  databases in this session.
+- The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
+  (run 22), because the leaf buffers go in after the tree builder has
+  balanced the tree and nothing balances them again. No sign-off limit
+  applies to it, and port skew fell from 28.8 to 23.8 ps.
+- Two faults of the bank's tree rules (Design review, rows 15 and 16) are
+  not fixed in the flow: a register group on both sides of an SRAM gets a
+  leaf that legalisation moves beyond the limit (one net in run 22, left to
+  the post-route clock stage), and the 8 um limit leaves 2 um for
+  legalisation against moves of up to 2.5 um.
+- The top's post-route stage took 7,307 s in run 22, with its detailed
+  route stopped twice on a pin without access point (DRT-1231) and run
+  again, and left two paths into the banks 7.6 and 1.5 ps short, which the
+  new SLVT stage mended. The SLVT stage's guard on hold has not yet been
+  seen to fail on a bad input.
 
 Two bank mutants survive, and neither can change a value at the ports: a
 reset value of `rsp_target`, which no lookup can reach before the clearing
