@@ -198,3 +198,25 @@ The guard on hold has not yet been seen to fail on a bad input.
 The ECO top (``make eco-top``) retimed run 22's top on the ECO bank's views
 and found nothing to repair (setup +6.7 ps at SS, hold +8.8 ps at SS and
 +8.9 ps at FF), so it is run 22's top with the ECO bank's views, in 132 s.
+
+Sign-off of the top
+-------------------
+
+``make handoff-top`` with the SLVT stage (cbc748e), then ``signoff run
+signoff/btb_top.toml --record`` (4,600 s, beside the ECO top's sign-off)::
+
+   PASS  slack    setup/func/SS: 0.007898 ns (at least 0), u_context.dead_mask[9]$_SDFF_PP1_/QN to u_bank0/sweep_dead[9]
+                  hold/func/SS: 0.008804 ns; hold/func/FF: 0.008927 ns
+   PASS  clocks   slew/func/TT: 30.542 ps (at most 60); port_skew/func/SS/clk: 0.051885 ns (at most 0.0588)
+   PASS  ir       drop/VDD 0.96686 % (at most 2); drop/VSS 0.96271 %
+   SIGNOFF PASS btb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+against run 16d (release 1.0): setup +0.3 ps, hold +16.0 ps at SS and +8.7 ps
+at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%, 133.05 mW
+(133.08 mW here).
+
+The first sign-off of the ECO top failed only ``frozen``: its table still
+listed the cells that run 18's repair had changed, and here none changed. The
+table was emptied and its sign-off run again; it had not ended when this
+session landed. Flat timing and the project's other own checks were not run
+on run 22's databases.

@@ -32,19 +32,19 @@ btb_bank_eco,timed_endpoints,13878
 btb_bank_eco,wire_length_um,189096
 btb_top,bench_lookup_latency_cycles,6
 btb_top,bench_lookups_per_cycle,2
-btb_top,cell_area_um2,3446.73
+btb_top,cell_area_um2,3475.8
 btb_top,core_area_um2,148142
 btb_top,die_area_um2,151688
 btb_top,excepted_endpoints,1460
 btb_top,exceptions,16
-btb_top,hold_slack_ns,0.00871
+btb_top,hold_slack_ns,0.008804
 btb_top,max_delays_ns,1.176
 btb_top,period_ns,1.176
-btb_top,power_mw,133.049
-btb_top,setup_slack_ns,0.000305
+btb_top,power_mw,133.083
+btb_top,setup_slack_ns,0.007898
 btb_top,synth_cells,14324
 btb_top,timed_endpoints,17292
-btb_top,wire_length_um,377476
+btb_top,wire_length_um,381499
 btb_top_eco,bench_clear_sweep_cycles,4355
 btb_top_eco,bench_lookup_latency_cycles,6
 btb_top_eco,bench_lookups_per_cycle,2

@@ -60,14 +60,16 @@ stages reused from a build of the same flow files) gives, at HEAD's flow:
 - `btb_top` rebuilt from global placement on the new bank views, with a new
   scripted stage that makes the cells of the last setup paths SLVT on the
   routed database (53 cells, -7.6 to +7.9 ps at SS in the flow's report):
-  its sign-off had passed every class that had ended (slack with setup +7.9 ps at SS and hold +8.8 ps at SS and +8.9 ps at FF in its reports, clocks, electrical, DRC, LVS, power and the rest) and was still in its IR-drop and routing checks when this session landed;
+  **SIGNOFF PASS** (setup +7.9 ps at SS, hold +8.8 ps at SS and +8.9 ps at
+  FF, clock-pin slew 30.5 ps, port skew 51.9 ps, IR drop 0.97%, 133.08 mW;
+  the late derate of the bank cells is gone);
 - the ECO top (`make eco-top` found nothing to repair: setup +6.7 ps, hold
   +8.9 ps at FF): its sign-off was running when this session landed, after a
   first one had failed only `frozen`, whose table still listed run 18's
   changes (now emptied).
 
 `runs/signoff.csv` holds run 22's records for `btb_bank` and `btb_bank_eco`
-; the top's and the ECO top's rows are still release 1.0's. A release run from an empty build folder at HEAD has not been
+ and `btb_top`; the ECO top's rows are still release 1.0's. A release run from an empty build folder at HEAD has not been
 made, so HEAD's flow is not yet released.
 
 ## Targets and measured results
