@@ -243,7 +243,7 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 22 bank tree built at the tree stage, through the chain
      - 2320b68 (bank, ECO bank); top's SLVT stage cbc748e
      - btb_bank, ECO bank, btb_top, ECO top
-     - bank and ECO bank sign-off PASS; top and ECO top: see the record
+     - bank, ECO bank and top sign-off PASS; the ECO top's sign-off had not ended at landing
      - bank +73.7, ECO bank +33.9 (sign-off); top -7.6 after the post-route stage, +7.9 after the SLVT stage; ECO top +6.7
      - 0
      - bank +11.5, ECO bank +11.0 (sign-off); top +7.9, ECO top +8.9

@@ -14,7 +14,7 @@ register port on its own asynchronous clock.
 
 ![btb_top after routing](doc/img/btb_top_routed.png)
 
-The picture is the routed top of run 16d (supply nets hidden): the 2 by 2
+The picture is the routed top of run 22 (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
 the middle channel, the update input in the south band, the register port in
 the north band, and the context table, merge, indirect table and output logic
