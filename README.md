@@ -49,8 +49,11 @@ run's commit.
 **The flow at HEAD differs from release 1.0 in the bank (2320b68): its clock
 tree is built to the 60 ps slew target at the tree stage, `rsp_hit` has a
 buffer at its pin, and the top's constraints drop the late derate that stood
-in for that buffer.** Run 22 (`make -k -j3 signoff` at 2320b68, the bank's
-stages reused from a build of the same flow files) gives, at HEAD's flow:
+in for that buffer; and in the top (cbc748e), where a last stage on the
+routed database makes the cells of the last setup paths SLVT.** Run 22
+(`make -k -j3 signoff` at 2320b68, the bank's stages reused from a build of
+the same flow files; the top from its SLVT stage on, and its sign-off, at
+cbc748e) gives, at HEAD's flow:
 
 - `btb_bank` **SIGNOFF PASS** (setup +73.7 ps, hold +11.5 ps, clock-pin slew
   48.0 ps at TT, port skew 23.8 ps, IR drop 0.48%, 28.58 mW), with one clock
@@ -64,13 +67,15 @@ stages reused from a build of the same flow files) gives, at HEAD's flow:
   FF, clock-pin slew 30.5 ps, port skew 51.9 ps, IR drop 0.97%, 133.08 mW;
   the late derate of the bank cells is gone);
 - the ECO top (`make eco-top` found nothing to repair: setup +6.7 ps, hold
-  +8.9 ps at FF): its sign-off was running when this session landed, after a
-  first one had failed only `frozen`, whose table still listed run 18's
-  changes (now emptied).
+  +8.9 ps at FF): its sign-off had not ended at this commit; a first one
+  had failed only `frozen`, whose table still listed run 18's changes (now
+  emptied).
 
-`runs/signoff.csv` holds run 22's records for `btb_bank` and `btb_bank_eco`
- and `btb_top`; the ECO top's rows are still release 1.0's. A release run from an empty build folder at HEAD has not been
-made, so HEAD's flow is not yet released.
+`runs/signoff.csv` holds run 22's records for `btb_bank`, `btb_bank_eco`
+and `btb_top`; the ECO top's rows are still release 1.0's. A release run
+from an empty build folder at HEAD has not been made, so HEAD's flow is not
+yet released, and the figures of run 22 come from commits 2320b68 to
+cbc748e as above.
 
 ## Targets and measured results
 
