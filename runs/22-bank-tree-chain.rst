@@ -219,4 +219,6 @@ The first sign-off of the ECO top failed only ``frozen``: its table still
 listed the cells that run 18's repair had changed, and here none changed. The
 table was emptied and its sign-off run again; it had not ended when this
 session landed. Flat timing and the project's other own checks were not run
-on run 22's databases.
+on run 22's databases. At landing the second sign-off of the ECO top had passed
+every class that had ended (frozen, slack, clocks, electrical, DRC, LVS and
+others) and was still in macros, IR drop and routing.

@@ -67,9 +67,11 @@ cbc748e) gives, at HEAD's flow:
   FF, clock-pin slew 30.5 ps, port skew 51.9 ps, IR drop 0.97%, 133.08 mW;
   the late derate of the bank cells is gone);
 - the ECO top (`make eco-top` found nothing to repair: setup +6.7 ps, hold
-  +8.9 ps at FF): its sign-off had not ended at this commit; a first one
-  had failed only `frozen`, whose table still listed run 18's changes (now
-  emptied).
+  +8.9 ps at FF): its sign-off had not ended at this commit (every class
+  that had ended passed, `frozen`, `slack`, `clocks`, `electrical`, DRC and
+  LVS among them; `macros`, `ir` and `routing` were still running); a first
+  one had failed only `frozen`, whose table still listed run 18's changes
+  (now emptied).
 
 `runs/signoff.csv` holds run 22's records for `btb_bank`, `btb_bank_eco`
 and `btb_top`; the ECO top's rows are still release 1.0's. A release run
