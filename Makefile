@@ -207,6 +207,31 @@ check-floorplan-fails: $(BANK)/6_place.odb
 	  fi; \
 	done; exit $$status
 
+# the top's SLVT stage must stop on its hold guard when its swaps would leave hold below its
+# margin: a path that misses setup and has 1 ps of hold is planted in a copy of the constraints,
+# and the stage is run unchanged on its own input database in a scratch folder
+VT_GUARD := build/own_checks/vt_guard
+.PHONY: check-vt-guard
+check-vt-guard: $(TOP)/9_hold_eco.odb
+	rm -rf $(VT_GUARD) && mkdir -p $(VT_GUARD)/constraints $(VT_GUARD)/build/btb_top
+	ln -s $(CURDIR)/flow $(VT_GUARD)/flow && ln -s $(CURDIR)/build/btb_bank $(VT_GUARD)/build/btb_bank
+	@if ! LEVEL=btb_top DATABASE=$< SDC_OUT=$(VT_GUARD)/planted.sdc openroad -no_init -threads $(ECO_THREADS) \
+	  -exit scripts/plant_vt_hold.tcl > $(VT_GUARD)/plant.log 2>&1; then \
+	  tail -5 $(VT_GUARD)/plant.log; echo "check-vt-guard: fault not planted"; exit 1; fi
+	@grep -E "^(planted|LVT cells|setup)" $(VT_GUARD)/plant.log
+	cat constraints/btb_top.func.sdc $(VT_GUARD)/planted.sdc > $(VT_GUARD)/constraints/btb_top.func.sdc
+	@if (cd $(VT_GUARD) && LEVEL=btb_top DATABASE=$(CURDIR)/$< DATABASE_OUT=$(CURDIR)/$(VT_GUARD)/build/btb_top/9_vt_eco.odb \
+	  openroad -no_init -threads $(ECO_THREADS) -exit flow/vt_eco.tcl > vt_eco.log 2>&1); then \
+	  echo "check-vt-guard: the SLVT stage passed with the planted path"; exit 1; fi
+	@grep -E '^round [0-9]+:' $(VT_GUARD)/vt_eco.log || { echo "check-vt-guard: no SLVT round ran"; exit 1; }
+	@if ! line=$$(grep -m1 'hold went from' $(VT_GUARD)/vt_eco.log); then \
+	  echo "check-vt-guard: the SLVT stage failed without its hold guard's message"; exit 1; fi; echo "$$line"; \
+	if ! echo "$$line" | sed -E 's/.*hold went from (-?[0-9.]+) to (-?[0-9.]+) ps.*/\1 \2/' | \
+	  awk 'NF == 2 && $$1 + 0 > 0 && $$2 + 0 < $$1 + 0 { ok = 1 } END { exit !ok }'; then \
+	  echo "check-vt-guard: hold was not above zero before the swaps and worse after them"; exit 1; fi
+	@if [ -e $(VT_GUARD)/build/btb_top/9_vt_eco.odb ]; then echo "check-vt-guard: a database was written"; exit 1; fi
+	@echo "check-vt-guard: PASS, the SLVT stage stopped on the planted hold path"
+
 include flow/backend.mk
 
 clean-flow:
@@ -337,7 +362,7 @@ signoff-top-eco: $(ECO_TOP)/handoff/btb_top.gds signoff-bank-eco
 	signoff run signoff/btb_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_top_eco
 
 own-checks: handoff
-	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top
+	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top check-vt-guard
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final
 	LEVEL=btb_bank DATABASE=$(ECO)/btb_bank/final.odb scripts/scan_shift.sh build/scan_sim/btb_bank_eco
 
