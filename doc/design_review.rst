@@ -10,6 +10,9 @@ review of the changed floorplan and clock plan (run 14) that worked cases
 through the requirements and the plan alone.
 Rows 15 and 16 come from a review of the same kind of the bank's tree rules
 and the buffer at ``rsp_hit``'s pin (run 22).
+Row 17 was found by a probe of run 22's databases
+(``scripts/probe_port_reference.tcl``) while a test of the top's SLVT stage
+was written.
 The last column names the testbench run (``test=NAME``) or the layout run that
 covers each fix.
 
@@ -196,3 +199,26 @@ covers each fix.
        post-route stage, not a slew miss. A limit of 7.5 um, or the distance
        measured again after legalisation, would close it.
      - run 22: the post-route stage found no net of this kind
+   * - 17
+     - The port constraints count from the register whose clock arrival is
+       nearest the mean, chosen when the SDC is read. The top's global-route,
+       route and post-route clock stages read it before their parasitics, so
+       their reference register is one that is near the mean without wires:
+       with the wires it is 47.1 ps (SS) and 35.4 ps (FF) early at global
+       route and 40.7 and 30.5 ps early on the routed top, where the flow's
+       last hold and SLVT stages, which read the SDC again after the SPEF,
+       take a register within 0.4 ps of the mean. Those three stages
+       therefore see the inputs' hold and the outputs' setup 30 to 47 ps
+       worse, and the inputs' setup and the outputs' hold as much better,
+       than the last two.
+       In the bank the two choices differ by 2.2 ps.
+     - medium
+     - Not changed in the flow yet: each stage that times a clock tree must
+       read its SDC again once its parasitics are in, as the SLVT and last
+       hold stages do. Sign-off's figures come from its own timing, and the
+       flow's last two stages time the ports on the mean; what the three
+       stages cost is hold buffers on the input captures beyond need, and
+       an output or input path they passed on the wrong reference is left
+       to the last two stages.
+     - probe on run 22's global-route and routed databases of both levels
+       (output in the run 22 record)
