@@ -49,16 +49,16 @@ btb_top_eco,bench_clear_sweep_cycles,4355
 btb_top_eco,bench_lookup_latency_cycles,6
 btb_top_eco,bench_lookups_per_cycle,2
 btb_top_eco,bench_sweep_cycles,8707
-btb_top_eco,cell_area_um2,3447.12
+btb_top_eco,cell_area_um2,3475.8
 btb_top_eco,core_area_um2,148142
 btb_top_eco,die_area_um2,151688
 btb_top_eco,excepted_endpoints,1460
 btb_top_eco,exceptions,16
-btb_top_eco,hold_slack_ns,0.010063
+btb_top_eco,hold_slack_ns,0.008804
 btb_top_eco,max_delays_ns,1.176
 btb_top_eco,period_ns,1.176
-btb_top_eco,power_mw,133.109
-btb_top_eco,setup_slack_ns,0.002557
+btb_top_eco,power_mw,133.143
+btb_top_eco,setup_slack_ns,0.006692
 btb_top_eco,synth_cells,14324
 btb_top_eco,timed_endpoints,17292
-btb_top_eco,wire_length_um,377478
+btb_top_eco,wire_length_um,381499
