@@ -3,7 +3,7 @@
 # when the SDC is read again after them, as sign-off does. Prints the mean clock arrival and the
 # chosen register's arrival at SS and FF in each case.
 # LEVEL, DATABASE (a clock-tree or later stage), PARA: spef (the database's own SPEF beside it)
-# or global_route (estimated from the global route's guides in the database).
+# global_route (estimated from the global route's guides in the database) or placement.
 source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage $::env(DATABASE) func
@@ -28,7 +28,8 @@ puts "read before the parasitics: mean [means]; reference [sta::get_full_name $s
 switch $::env(PARA) {
   spef { read_spef [file rootname $::env(DATABASE)].spef }
   global_route { estimate_parasitics -global_routing }
-  default { error "PARA is spef or global_route" }
+  placement { estimate_parasitics -placement }
+  default { error "PARA is spef, global_route or placement" }
 }
 puts "parasitics in, same reference: mean [means]; reference [sta::get_full_name $stale] at [arrival $stale]"
 array unset ::clock_arrival::chosen
