@@ -201,23 +201,25 @@ covers each fix.
      - run 22: the post-route stage found no net of this kind
    * - 17
      - The port constraints count from the register whose clock arrival is
-       nearest the mean, chosen when the SDC is read. The top's global-route
-       stage and the route stage read it before their parasitics, so their
-       reference register is one that is near the mean without wires: with
-       the wires it is 47.1 ps (SS) and 35.4 ps (FF) early at global route
-       and 40.7 and 30.5 ps early on the routed top, where the post-route
-       clock, last hold and SLVT stages, which read the SDC again after the
-       SPEF, take a register within 0.4 ps of the mean. The global-route
-       stage's repair therefore sees the inputs' hold and the outputs' setup
-       30 to 47 ps worse, and the inputs' setup and the outputs' hold as much
-       better, than the later stages; the route stage only reports. In the
-       bank the two choices differ by 2.2 ps.
+       nearest the mean, chosen when the SDC is read. The top's clock
+       balance, global-route and route stages read it before their
+       parasitics, so their reference register is one that is near the mean
+       without wires: with the wires it is 48.3 ps (SS) and 36.3 ps (FF)
+       early at the balance stage, 47.1 and 35.4 ps at global route and 40.7
+       and 30.5 ps on the routed top, where the tree stage (which reads the
+       SDC again after the tree) and the post-route clock, last hold and SLVT
+       stages (after the SPEF) take a register within 2.1 ps of the mean. The
+       balance and global-route stages' repairs therefore see the inputs'
+       hold and the outputs' setup 30 to 48 ps worse, and the inputs' setup
+       and the outputs' hold as much better, than the later stages; the route
+       stage only reports. In the bank the two choices differ by 2.2 ps.
      - medium
      - Not changed in the flow yet: each stage that times a clock tree must
        read its SDC again once its parasitics are in, as the later stages
        do. Sign-off's figures come from its own timing, and the post-route
-       stages repair on the mean; what the global-route stage costs is hold
+       stages repair on the mean; what the two early stages cost is hold
        buffers on the input captures beyond need, and the route stage's
        reported port slacks are off by as much.
-     - probe on run 22's global-route and routed databases of both levels
-       (output in the run 22 record)
+     - probe on run 22's databases of both levels (output in the run 22
+       record); a trial of the fix at the top's balance and global-route
+       stages is in the same record
