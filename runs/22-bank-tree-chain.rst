@@ -193,7 +193,8 @@ round, in 44 s::
            func fast: hold wns 7.9 ps
    hold, both modes and corners: 7.9 ps before, 7.9 ps after
 
-The guard on hold has not yet been seen to fail on a bad input.
+The guard on hold was later seen to fail on a bad input (below, "The SLVT
+stage's hold guard").
 
 The ECO top (``make eco-top``) retimed run 22's top on the ECO bank's views
 and found nothing to repair (setup +6.7 ps at SS, hold +8.8 ps at SS and
@@ -217,8 +218,163 @@ at FF, clock-pin slew 34.8 ps, port skew 52.9 ps, IR drop 0.97%, 133.05 mW
 
 The first sign-off of the ECO top failed only ``frozen``: its table still
 listed the cells that run 18's repair had changed, and here none changed. The
-table was emptied and its sign-off run again; it had not ended when this
-session landed. Flat timing and the project's other own checks were not run
-on run 22's databases. At landing the second sign-off of the ECO top had passed
-every class that had ended (frozen, slack, clocks, electrical, DRC, LVS and
-others) and was still in macros, IR drop and routing.
+table was emptied (cbc748e) and its sign-off run again; the session
+ended before it did, so it was run a third time in the next session
+(``signoff run signoff/btb_top_eco.toml --record``, 4,475 s)::
+
+   PASS  frozen   9 of 9 items passed (0 cells added, removed, resized or moved)
+   PASS  slack    setup/func/SS: 0.006692 ns (at least 0), u_context.dead_mask[9]$_SDFF_PP1_/QN to u_bank0/sweep_dead[9]
+                  hold/func/SS: 0.008804 ns; hold/func/FF: 0.008927 ns
+   PASS  clocks   slew/func/TT: 30.542 ps (at most 60); port_skew/func/SS/clk: 0.051885 ns (at most 0.0588)
+   PASS  ir       drop/VDD: 0.96729 % (at most 2)
+   SIGNOFF PASS btb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+against run 18 (release 1.0): setup +2.6 ps, hold +17.9 ps at SS and +10.1 ps
+at FF, 133.11 mW (133.14 mW here). Its csv rows are 9c90c93.
+
+Own checks
+----------
+
+``make -k own-checks`` on run 22's databases (before the SLVT stage's check
+below was added to it) passed every check::
+
+   PASS flat timing slow: setup wns 14.8 ps, hold wns 8.8 ps      (base: run 22's bank and top)
+   PASS flat timing fast: setup wns 213.1 ps, hold wns 8.9 ps
+   PASS flat timing slow: setup wns 14.8 ps, hold wns 8.8 ps      (ECO: run 22's ECO bank and ECO top)
+   PASS flat timing fast: setup wns 213.1 ps, hold wns 8.9 ps
+   PASS port clock btb_bank slow / fast, PASS port clock btb_top slow / fast
+   XCHECK PASS: 1220 cycles with every control output known
+   floorplan and scan checks of both levels: every line PASS
+   SCAN PASS 4 chains (bank), SCAN PASS 20 chains (top), SCAN PASS 4 chains (ECO bank, chain 0 819 flops)
+
+The flat worst setup path of both revisions is the same top-level path
+(``upd_valid`` into ``u_update_in.indirect_target[0]``, +14.8 ps); into the
+banks the flat slack is +16.2 ps (base) and +15.1 ps (ECO). The port
+registers' clock (``make port-clock``) at SS: the bank's 222 port registers
+at 262.5 ps with a spread of 21.1 ps and none more than 11.4 ps from the mean
+(run 10: 262.8 and 27.1 ps); the top's 370 within 61.2 ps of the mean, the
+widest spread 76.4 ps among the lookup captures.
+
+Flat against hierarchical timing
+--------------------------------
+
+``scripts/flat_compare.tcl`` (``STEP=flat`` then ``STEP=hier``,
+``REFERENCE=top``, ``SIGNOFF_ROLE`` set to the corner), as in run 16, on the
+20 worst paths of each class. The gap is the view's slack less the flat
+slack; a negative gap means the views are pessimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check, direction
+     - gap (ps), run 22
+     - gap (ps), run 16d
+     - worst flat / view slack (ps), run 22
+   * - SS setup, into the banks
+     - -9.2 to -6.2
+     - -9.8 to -8.0
+     - +16.2 / +7.9
+   * - SS setup, out of the banks
+     - +6.4
+     - -10.7 to -3.6
+     - +81.7 / +88.1
+   * - SS hold, into the banks
+     - -4.5 to -2.5
+     - -4.4 to -2.5
+     - +118.9 / +115.2
+   * - SS hold, out of the banks
+     - -6.4 to -1.9
+     - -12.5 to -2.6
+     - +64.5 / +59.5
+   * - FF setup, into the banks
+     - -4.1 to -2.4
+     - -4.3 to -3.1
+     - +428.9 / +425.4
+   * - FF setup, out of the banks
+     - +2.6
+     - -3.1
+     - +527.5 / +530.1
+   * - FF hold, into the banks
+     - -4.7 to -3.5
+     - -4.6 to -3.6
+     - +48.1 / +43.7
+   * - FF hold, out of the banks
+     - -2.9 to -0.6
+     - -11.8 to -0.9
+     - +30.0 / +28.0
+
+Every gap is within 10 ps. One class turned optimistic: setup out of the
+banks, where all 20 paths start at ``rsp_hit`` of ``u_bank2``. The script
+puts 4.3 ps of the 6.4 ps in the launch clock and bank output (the view's
+clock-to-output arc 4.1 ps shorter than the flat launch clock and output
+path) and 2.4 ps in the top's data (crossing slew 131.9 ps on the view against
+136.4 ps flat). Run 16d's views had the late derate of 1.13 on the bank
+cells, which 2320b68 removed once ``rsp_hit`` had its own buffer; that class
+has 81.7 ps of flat slack. The tables are ``build/flat_compare_r22/`` (not
+committed; the script remakes them).
+
+The SLVT stage's hold guard
+---------------------------
+
+``make check-vt-guard`` (ba44e9e, now in ``own-checks``) plants a bad input
+for the SLVT stage on its own input database: ``scripts/plant_vt_hold.tcl``
+picks the register-to-register path among the 5,000 shortest at FF with the
+most LVT cells, and writes a ``set_max_delay`` that it misses by 2 ps at SS
+and a ``set_min_delay`` that leaves it 1 ps of hold; these are appended to a
+copy of the constraints, and ``flow/vt_eco.tcl`` is run unchanged in a scratch
+folder. On run 22's ``9_hold_eco`` database::
+
+   planted on u_lookup_in.edge2_indirect_set[4]$_SDFF_PP0_ to u_lookup_in.edge3_indirect_set[4]$_SDFF_PP0_/D
+   setup -2.0 ps, hold 1.0 ps at FF on the planted path
+   round 0: 5 paths within 5 ps, 61 cells made SLVT, setup wns 7.9 ps
+   Error: vt_eco.tcl, 64 hold went from 1.0 to -9.5 ps
+   check-vt-guard: PASS, the SLVT stage stopped on the planted hold path
+
+No database was written. The check's own parse was seen to fail once: a
+first version of the plant set its limits in the wrong unit, the stage
+stopped with hold at -999,999,931 ps before and after, and the check, which
+requires hold above zero before the swaps and lower after them, failed.
+
+Port reference of the early stages
+----------------------------------
+
+While the plant was written, the routed top timed with its constraints read
+before the SPEF showed the lookup inputs' hold at -0.9 ps at FF, and +24.6 ps
+with them read again after it. The constraints' port delays count from the
+register nearest the mean clock arrival (``at_mean_arrival`` of the sign-off's
+``sdc.tcl``), which is chosen when the SDC is read, and ``load_stage`` reads
+it before any parasitics. ``scripts/probe_port_reference.tcl`` on run 22's
+databases (mean, then the reference register's arrival, SS / FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and parasitics
+     - mean with the parasitics
+     - reference chosen without them
+     - reference chosen with them
+   * - top ``7_balance``, placement estimate
+     - 451.4 / 287.3
+     - 403.1 / 251.0
+     - 449.5 / 289.4
+   * - top ``8_global_route``, global-route estimate
+     - 454.9 / 287.4
+     - 407.8 / 252.0
+     - 454.9 / 287.7
+   * - top ``9_route``, extracted
+     - 405.3 / 250.5
+     - 364.6 / 220.0
+     - 404.9 / 250.6
+   * - bank ``9_route``, extracted
+     - 261.1 / 148.5
+     - 258.9 / 149.3
+     - 260.9 / 148.5
+
+The top's balance and global-route stages, which repair, and the route stage,
+which reports, timed the ports 30 to 48 ps off the mean; the tree, post-route
+clock, last hold and SLVT stages read the constraints again and were on it.
+On run 22's global-route database timed on the mean, the worst setup paths
+after the stage's repair were -73.7 ps (``u_context.dead_mask[1]`` into
+``u_bank2/upd_valid``) and eleven ``upd_valid`` input paths at -17.3 to -20.6 ps,
+which the stage had seen as passing. Design review row 17; the fix and its
+trial are run 23.

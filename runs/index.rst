@@ -243,13 +243,23 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 22 bank tree built at the tree stage, through the chain
      - 2320b68 (bank, ECO bank); top's SLVT stage cbc748e
      - btb_bank, ECO bank, btb_top, ECO top
-     - bank, ECO bank and top sign-off PASS; the ECO top's sign-off had not ended at landing
+     - sign-off PASS of all four (the ECO top's in the next session); own checks pass
      - bank +73.7, ECO bank +33.9 (sign-off); top -7.6 after the post-route stage, +7.9 after the SLVT stage; ECO top +6.7
      - 0
      - bank +11.5, ECO bank +11.0 (sign-off); top +7.9, ECO top +8.9
      - 0
      - 0
      - bank 1 net left for the post-route clock stage; top 53 cells made SLVT
+   * - 23 port reference read again, trial at the top's global route
+     - f6adc04 plus two lines (went in as 12d1328)
+     - btb_top
+     - balance and global route only, 4 threads, by hand
+     - -24.8 after repair at global route (run 22: -73.7)
+     - -46.3
+     - +7.0
+     - 0
+     - --
+     - 52.67%
 
 Records of the runs that decided something follow.
 
@@ -274,3 +284,4 @@ Records of the runs that decided something follow.
    20-release
    21-bank-tree
    22-bank-tree-chain
+   23-port-reference-trial
