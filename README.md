@@ -46,38 +46,48 @@ at da33f0c, the last hold and finish stages of 28aaa94), the ECO bank of run
 17e and the ECO top of run 18 (at 28aaa94); `runs/index.rst` gives each
 run's commit.
 
-**The flow at HEAD differs from release 1.0 in the bank (2320b68): its clock
-tree is built to the 60 ps slew target at the tree stage, `rsp_hit` has a
-buffer at its pin, and the top's constraints drop the late derate that stood
-in for that buffer; and in the top (cbc748e), where a last stage on the
-routed database makes the cells of the last setup paths SLVT.** Run 22
-(`make -k -j3 signoff` at 2320b68, the bank's stages reused from a build of
-the same flow files; the top from its SLVT stage on, and its sign-off, at
-cbc748e) gives, at HEAD's flow:
+**Run 22 (flow of cbc748e, the same flow files as f27c343) is signed off in
+all four configurations and passes every own check.** Against release 1.0 its
+bank's clock tree is built to the 60 ps slew target at the tree stage,
+`rsp_hit` has a buffer at its pin, the top's constraints drop the late derate
+that stood in for that buffer, and a last stage on the routed top makes the
+cells of the last setup paths SLVT. Run 22 (`make -k -j3 signoff` at 2320b68,
+the bank's stages reused from a build of the same flow files; the top from
+its SLVT stage on, and its sign-off, at cbc748e; the ECO top's sign-off at
+f6adc04) gives:
 
 - `btb_bank` **SIGNOFF PASS** (setup +73.7 ps, hold +11.5 ps, clock-pin slew
   48.0 ps at TT, port skew 23.8 ps, IR drop 0.48%, 28.58 mW), with one clock
   net left for the post-route clock stage where release 1.0's bank had 61;
 - `btb_bank_eco` **SIGNOFF PASS** (67 cells added or moved, setup +33.9 ps,
   hold +11.0 ps, sweep 8,707 cycles);
-- `btb_top` rebuilt from global placement on the new bank views, with a new
-  scripted stage that makes the cells of the last setup paths SLVT on the
-  routed database (53 cells, -7.6 to +7.9 ps at SS in the flow's report):
-  **SIGNOFF PASS** (setup +7.9 ps at SS, hold +8.8 ps at SS and +8.9 ps at
-  FF, clock-pin slew 30.5 ps, port skew 51.9 ps, IR drop 0.97%, 133.08 mW;
-  the late derate of the bank cells is gone);
-- the ECO top (`make eco-top` found nothing to repair: setup +6.7 ps, hold
-  +8.9 ps at FF): its sign-off had not ended at this commit (every class
-  that had ended passed, `frozen`, `slack`, `clocks`, `electrical`, DRC and
-  LVS among them; `macros`, `ir` and `routing` were still running); a first
-  one had failed only `frozen`, whose table still listed run 18's changes
-  (now emptied).
+- `btb_top` **SIGNOFF PASS** (setup +7.9 ps at SS, hold +8.8 ps at SS and
+  +8.9 ps at FF, clock-pin slew 30.5 ps, port skew 51.9 ps, IR drop 0.97%,
+  133.08 mW), rebuilt from global placement on the new bank views; the SLVT
+  stage took it from -7.6 to +7.9 ps (53 cells);
+- the ECO top (`make eco-top` found nothing to repair) **SIGNOFF PASS**
+  (setup +6.7 ps, hold +8.8 ps at SS and +8.9 ps at FF, no cell changed
+  against run 22's top, 133.14 mW);
+- own checks (`make own-checks`): flat timing of both revisions passes (SS
+  setup +14.8 ps, hold +8.8 ps; FF hold +8.9 ps), and on the 160 crossing
+  paths compared the views differ from flat timing by -9.2 to +6.4 ps (the
+  one optimistic class is setup out of the banks, 81.7 ps of flat slack);
+  port clock, four-state, floorplan and scan checks and the scan shift
+  simulations pass. The SLVT stage's hold guard was seen to stop the stage
+  on a planted path (`make check-vt-guard`, now in `own-checks`).
 
-`runs/signoff.csv` holds run 22's records for `btb_bank`, `btb_bank_eco`
-and `btb_top`; the ECO top's rows are still release 1.0's. A release run
-from an empty build folder at HEAD has not been made, so HEAD's flow is not
-yet released, and the figures of run 22 come from commits 2320b68 to
-cbc748e as above.
+`runs/signoff.csv` holds run 22's records for all four configurations
+(9c90c93). A release run of this flow from an empty build folder (run 24,
+`make -k -j3 signoff SIGNOFF_FLAGS=--release` at f27c343) was started in
+this session; see "Closed and open" for its state.
+
+**HEAD's flow (12d1328 and later) is not yet signed off.** A probe found that
+the top's balance and global-route stages timed the ports against a register
+35 to 48 ps earlier than the mean that the later stages use
+(Design review, row 17). Every stage now reads its constraints again once its
+parasitics are in. Tried at the top's global route on run 22's tree (run 23,
+by hand on 4 threads), setup after repair went from -73.7 to -24.8 ps; no
+full run has been made with it.
 
 ## Targets and measured results
 
@@ -139,17 +149,18 @@ coverage on the current one), its scripted stage on the routed bank
 ECO top (run 18); the release run from an empty build folder with the
 release bars on all four configurations (run 20); the bank's tree built to
 the clock-pin slew target at the tree stage (one net left for the post-route
-clock stage, against 61) and a buffer at `rsp_hit`'s pin, with the bank and
-the ECO bank signed off on them (run 22).
+clock stage, against 61) and a buffer at `rsp_hit`'s pin, and the SLVT
+stage on the routed top, with all four configurations signed off and every
+own check passed on them (run 22); a planted-fault check of the SLVT stage's
+hold guard.
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- HEAD's flow (run 22) has not had a release run from an empty build folder.
-  Run 22 reused the bank's stages from a build of the same flow files in
-  another folder and the top's synthesis to scan stages from run 21, with
-  every stamp matching; the project's own checks (flat timing, port clock, scan
-  shift simulation, floorplan and four-state checks) were not run on run 22's
-  databases in this session.
+- HEAD's flow has the port reference read again in every stage (Design
+  review, row 17), tried only at the top's global route (run 23); a full run
+  of it, its sign-off and then a release run are open.
+- The release run of run 22's flow (run 24, at f27c343, from an empty build
+  folder) had not ended at this commit.
 - The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
   (run 22), because the leaf buffers go in after the tree builder has
   balanced the tree and nothing balances them again. No sign-off limit
@@ -162,8 +173,10 @@ Open (`signoff/pending` is empty; these are not sign-off items):
 - The top's post-route stage took 7,307 s in run 22, with its detailed
   route stopped twice on a pin without access point (DRT-1231) and run
   again, and left two paths into the banks 7.6 and 1.5 ps short, which the
-  new SLVT stage mended. The SLVT stage's guard on hold has not yet been
-  seen to fail on a bad input.
+  new SLVT stage mended.
+- Flat against hierarchical timing on run 22: setup out of the banks (20
+  paths from `u_bank2/rsp_hit`) is 6.4 ps optimistic on the views at SS,
+  since the late derate was dropped; that class has 81.7 ps of flat slack.
 
 Two bank mutants survive, and neither can change a value at the ports: a
 reset value of `rsp_target`, which no lookup can reach before the clearing
@@ -200,7 +213,10 @@ Icarus and KLayout.
   the ECO top's route 18 GB, so on a 48 GB machine no more than two such jobs
   should run together (in run 20 the two together left 5.2 GB free at the
   least).
-- Own checks: `make flat-timing`, `make port-clock port-clock-fails`,
+- Own checks: `make own-checks` (after `make handoff`) runs flat timing of
+  both revisions, port clock, four-state, floorplan, the SLVT stage's planted
+  fault (`make check-vt-guard`) and the scan shift simulations; singly:
+  `make flat-timing`, `make port-clock port-clock-fails`,
   `make scan-sim-bank scan-sim-top` (`SCAN_STAGE=final` for the routed
   databases), `make check-floorplan-bank`, `make check-floorplan-fails`,
   `make xcheck xcheck-fails`, `make scan-sim-fails`, and the crossing
