@@ -103,7 +103,6 @@ if {[llength $far_nets]} {
   # first trial with 12 ps of margin on placement parasitics left one endpoint at -2 ps once
   # routed, so the margin here is 22 ps.
   estimate_parasitics -placement
-  read_sdc constraints/$level.func.sdc
   set statuses [cell_statuses]
   repair_hold [expr {$hold_margin + 16}]
   place_new_cells $statuses
@@ -118,8 +117,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_clock_eco.spef
 read_spef $build/9_clock_eco.spef
-# the port delays count from the register at the mean clock arrival, which the constraints
-# pick when they are read, so they are read again once the parasitics are in (Design review, row 17)
-read_sdc constraints/$level.func.sdc
 report_stage 9_clock_eco [concat [list "clock nets buffered at their registers: [llength $far_nets]"] \
   [slack_lines func]]

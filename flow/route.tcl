@@ -17,9 +17,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/9_route.spef
 read_spef $build/9_route.spef
-# the port delays count from the register at the mean clock arrival, which the constraints
-# pick when they are read, so they are read again once the parasitics are in (Design review, row 17)
-read_sdc constraints/$level.func.sdc
 report_stage 9_route [slack_lines func]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/9_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/9_route_hold.rpt

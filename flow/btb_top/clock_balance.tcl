@@ -44,11 +44,8 @@ for {set step 0} {$step < 16} {incr step} {
   detailed_placement
 }
 
-# setup, then hold, on the balanced tree; the port delays count from the register at the mean
-# clock arrival, which the constraints pick when they are read, so they are read again here
-# (Design review, row 17)
+# setup, then hold, on the balanced tree
 estimate_parasitics -placement
-read_sdc constraints/$level.func.sdc
 repair_setup
 detailed_placement
 estimate_parasitics -placement

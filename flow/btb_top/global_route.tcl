@@ -11,10 +11,6 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
 global_route -congestion_report_file $build/8_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-# the port delays count from the register at the mean clock arrival, which the constraints
-# pick when they are read, so they are read again once the wires' parasitics are in
-# (Design review, row 17)
-read_sdc constraints/$level.func.sdc
 report_stage 8_global_route_before_repair [slack_lines func]
 
 # repair on global-route parasitics, with each legalised cell routed again; long nets are

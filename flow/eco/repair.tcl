@@ -11,9 +11,6 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BASE)_$corner.spef
 }
-# the port delays count from the register at the mean clock arrival, which the constraints
-# pick when they are read, so they are read again once the parasitics are in (Design review, row 17)
-read_sdc constraints/$level.func.sdc
 set before [slack_lines func]
 
 set statuses {}

@@ -70,7 +70,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/3_route.spef
 read_spef $build/3_route.spef
-# the port delays count from the register at the mean clock arrival, which the constraints
-# pick when they are read, so they are read again once the parasitics are in (Design review, row 17)
-read_sdc constraints/$level.func.sdc
 report_stage 3_route [concat [list "nets routed again: [llength $rerouted]"] [slack_lines func]]
