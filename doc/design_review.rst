@@ -214,12 +214,14 @@ covers each fix.
        and the outputs' hold as much better, than the later stages; the route
        stage only reports. In the bank the two choices differ by 2.2 ps.
      - medium
-     - Not changed in the flow yet: each stage that times a clock tree must
-       read its SDC again once its parasitics are in, as the later stages
-       do. Sign-off's figures come from its own timing, and the post-route
-       stages repair on the mean; what the two early stages cost is hold
-       buffers on the input captures beyond need, and the route stage's
-       reported port slacks are off by as much.
-     - probe on run 22's databases of both levels (output in the run 22
-       record); a trial of the fix at the top's balance and global-route
-       stages is in the same record
+     - Each stage that times a clock tree reads its SDC again once its
+       parasitics are in: the top's balance and global-route stages, and the
+       route, bank post-route clock and ECO bank stages, where it changes
+       2 ps or only a report. Sign-off's figures come from its own timing and
+       are not affected. The change is kept as a patch of the flow (run 23's
+       record) and goes in with its first full run; the flow is run 22's
+       until then.
+     - probe on run 22's databases of both levels; run 23 (trial of the
+       top's balance and global-route stages on run 22's tree: setup after
+       repair at global route -24.8 ps against -73.7 ps, both timed on the
+       mean); no full run yet, so not yet covered

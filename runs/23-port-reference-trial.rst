@@ -14,8 +14,11 @@ global-route estimate in the global-route stage (before its report and
 repair); the tree stage's output of run 22 (``7_cts.odb``) and run 22's bank
 views as inputs; both stages run by hand with ``openroad -threads 4``, where
 the flow pins 8, so the figures are indicative and not what ``make`` gives.
-The change went into the flow as 12d1328, with the same read in the route,
-bank post-route clock and ECO bank stages (2 ps or a report only there).
+The change was written into the flow as 12d1328, with the same read in the
+route, bank post-route clock and ECO bank stages (2 ps or a report only
+there), and taken out again (6fb9774) so that the committed flow stays the
+signed-off one of run 22 until the change has had a full run; it is kept as
+``runs/23-port-reference.diff``.
 
 Results
 -------
@@ -68,6 +71,4 @@ What was not done
 The trial stopped at global route. Detailed route, the post-route stages and
 sign-off with the change need a full run (about eight hours with the bank
 rebuilt, since the shared route and post-route clock files changed), which
-this session did not have beside the release run of the flow before the
-change (run 24). Until that run, HEAD's flow (12d1328 and later) is not
-signed off.
+this session did not have beside the release run of run 22's flow (run 24).

@@ -251,7 +251,7 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - bank 1 net left for the post-route clock stage; top 53 cells made SLVT
    * - 23 port reference read again, trial at the top's global route
-     - f6adc04 plus two lines (went in as 12d1328)
+     - f6adc04 plus two lines (``runs/23-port-reference.diff``, not in the flow)
      - btb_top
      - balance and global route only, 4 threads, by hand
      - -24.8 after repair at global route (run 22: -73.7)

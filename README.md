@@ -81,13 +81,14 @@ f6adc04) gives:
 `make -k -j3 signoff SIGNOFF_FLAGS=--release` at f27c343) was started in
 this session; see "Closed and open" for its state.
 
-**HEAD's flow (12d1328 and later) is not yet signed off.** A probe found that
-the top's balance and global-route stages timed the ports against a register
-35 to 48 ps earlier than the mean that the later stages use
-(Design review, row 17). Every stage now reads its constraints again once its
-parasitics are in. Tried at the top's global route on run 22's tree (run 23,
-by hand on 4 threads), setup after repair went from -73.7 to -24.8 ps; no
-full run has been made with it.
+HEAD's flow is run 22's. A probe found that the top's balance and
+global-route stages timed the ports against a register 35 to 48 ps earlier
+than the mean that the later stages use (Design review, row 17). The fix,
+every stage reading its constraints again once its parasitics are in, was
+tried at the top's global route on run 22's tree (run 23, by hand on 4
+threads): setup after repair went from -73.7 to -24.8 ps. It is kept as a
+patch (`runs/23-port-reference.diff`) and is not in the flow until a full run
+has signed it off.
 
 ## Targets and measured results
 
@@ -156,9 +157,9 @@ hold guard.
 
 Open (`signoff/pending` is empty; these are not sign-off items):
 
-- HEAD's flow has the port reference read again in every stage (Design
-  review, row 17), tried only at the top's global route (run 23); a full run
-  of it, its sign-off and then a release run are open.
+- The port reference read again in every stage (Design review, row 17) is
+  a patch tried only at the top's global route (run 23); a full run with it,
+  its sign-off and its release are open.
 - The release run of run 22's flow (run 24, at f27c343, from an empty build
   folder) had not ended at this commit.
 - The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
