@@ -260,6 +260,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - --
      - 52.67%
+   * - 24 release run of run 22's flow from an empty build folder
+     - ab30a84, worktree moved to f27c343 (same flow files)
+     - btb_bank, ECO bank, btb_top, ECO top
+     - bank and ECO bank sign-off PASS with the release bars; top under way
+     - bank +73.7, ECO bank +33.9; top -27.2 routed, as run 22
+     - 0
+     - bank +11.5, ECO bank +11.0; top -5.1 routed, as run 22
+     - 0
+     - 0
+     - stages bit-identical to run 22's where compared
 
 Records of the runs that decided something follow.
 
@@ -285,3 +295,4 @@ Records of the runs that decided something follow.
    21-bank-tree
    22-bank-tree-chain
    23-port-reference-trial
+   24-release
