@@ -65,10 +65,28 @@ was and left to the post-route stage, and its worst path after repair is
 new among the worst; run 22's post-route and SLVT stages mended paths of the
 same depth. Hold at FF is as before.
 
+Detailed route
+--------------
+
+With the spare cores of the next hours the trial's global-route database was
+also routed, by hand on 4 threads with the patch applied (the route stage's
+report then reads the constraints again after the SPEF), in 5,953 s beside
+the release run::
+
+   trial   func slow: setup wns -19.4 ps tns -34.1 ps, hold wns 14.4 ps
+           func fast: hold wns -5.9 ps tns -7.4 ps
+   run 22  func slow: setup wns -27.2 ps tns -52.3 ps, hold wns -4.5 ps
+           func fast: hold wns -5.1 ps tns -10.2 ps
+
+Run 22's line is its route stage's report, which timed the ports on the
+early reference; its post-route stage, timing them on the mean, started from
+the same -27.2 ps and -5.1 ps. The trial starts the post-route stage 7.8 ps
+better in setup and 0.8 ps worse in hold at FF.
+
 What was not done
 -----------------
 
-The trial stopped at global route. Detailed route, the post-route stages and
-sign-off with the change need a full run (about eight hours with the bank
-rebuilt, since the shared route and post-route clock files changed), which
-this session did not have beside the release run of run 22's flow (run 24).
+The trial stopped after detailed route. The post-route stages and sign-off
+with the change need a full run (about eight hours with the bank rebuilt,
+since the shared route and post-route clock files change), which this
+session did not have beside the release run of run 22's flow (run 24).

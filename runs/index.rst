@@ -253,10 +253,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 23 port reference read again, trial at the top's global route
      - f6adc04 plus two lines (``runs/23-port-reference.diff``, not in the flow)
      - btb_top
-     - balance and global route only, 4 threads, by hand
-     - -24.8 after repair at global route (run 22: -73.7)
-     - -46.3
-     - +7.0
+     - balance, global route and detailed route, 4 threads, by hand
+     - -24.8 after repair at global route (run 22: -73.7); -19.4 routed (run 22: -27.2)
+     - -34.1 routed
+     - +7.0 at global route, -5.9 routed
      - 0
      - --
      - 52.67%
