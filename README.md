@@ -78,8 +78,11 @@ f6adc04) gives:
 
 `runs/signoff.csv` holds run 22's records for all four configurations
 (9c90c93). A release run of this flow from an empty build folder (run 24,
-`make -k -j3 signoff SIGNOFF_FLAGS=--release` at f27c343) was started in
-this session; see "Closed and open" for its state.
+`make -k -j3 signoff SIGNOFF_FLAGS=--release`, worktree at f27c343, whose
+flow files are run 22's) had, at this commit, given the release verdict
+SIGNOFF PASS for `btb_bank` and `btb_bank_eco`, every figure as recorded,
+and rebuilt the top bit for bit as run 22's through detailed route; the top
+was in its post-route stage.
 
 HEAD's flow is run 22's. A probe found that the top's balance and
 global-route stages timed the ports against a register 35 to 48 ps earlier
@@ -160,8 +163,10 @@ Open (`signoff/pending` is empty; these are not sign-off items):
 - The port reference read again in every stage (Design review, row 17) is
   a patch tried only at the top's global route (run 23); a full run with it,
   its sign-off and its release are open.
-- The release run of run 22's flow (run 24, at f27c343, from an empty build
-  folder) had not ended at this commit.
+- The release run of run 22's flow (run 24, from an empty build folder) had
+  not ended at this commit: the bank and the ECO bank passed with the release
+  bars; the top's and the ECO top's sign-offs and the own checks were still
+  to run.
 - The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
   (run 22), because the leaf buffers go in after the tree builder has
   balanced the tree and nothing balances them again. No sign-off limit
