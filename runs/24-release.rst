@@ -38,11 +38,14 @@ running beside it:
    * - ``btb_top``
      - global placement 421 s, tree 459 s, balance 55 s, global route 849 s
      - global route after repair: setup -73.7 ps, hold +7.3 ps at FF; route
-       4,086 s, setup -27.2 ps, hold -5.1 ps at FF; as run 22's
+       4,086 s, setup -27.2 ps, hold -5.1 ps at FF; post-route stage 7,246 s
+       (two DRT-1231 retries, as run 22); SLVT stage 53 cells, -7.6 to
+       +7.9 ps; all as run 22's
 
 SHA-256 prefixes against run 22's build: ``btb_bank/final.def``
 085758efdc812c79 and ECO ``btb_bank/final.def`` ce3f80f0b519d751 in both;
-``btb_top/9_route.odb`` 67f52a41d2d79eb2 in both. The stages repeat run 22
+``btb_top/9_route.odb`` 67f52a41d2d79eb2, ``btb_top/final.def``
+7c13907e8369da49 and ``btb_top/final.v`` 5e27625588f81ca0 in both. The stages repeat run 22
 exactly at the pinned thread counts.
 
 Sign-off with the release bars
