@@ -3,15 +3,17 @@ Run 24: release run of run 22's flow from an empty build folder
 
 A clean worktree at ab30a84 (the flow of run 22: bank of 2320b68, top's SLVT
 stage of cbc748e), ``build/`` a link to a new empty scratch folder, and
-``make -k -j3 signoff SIGNOFF_FLAGS=--release`` at 22:52 UTC, so that every
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` at 22:48 UTC, so that every
 sign-off target ran ``signoff run --release`` and its ``record`` item compared
 each figure with ``runs/signoff.csv``. At 00:12 UTC, while the bank's
 post-route clock stage ran, the worktree was moved to f27c343, which holds
 run 22's csv rows of the ECO top (9c90c93) and the SLVT stage's planted-fault
 check in ``own-checks`` (ba44e9e); no flow or constraint file differs between
 the two commits (``git diff ab30a84 f27c343 -- flow constraints`` is empty),
-and make was not started again, so the top-level make ran the recipes it had
-read at ab30a84 while sub-makes (``own-checks``) read f27c343's Makefile.
+and make was not started again, so it ran the recipes it had read at
+ab30a84: ``own-checks`` ran its list of ab30a84, without the SLVT stage's
+planted-fault check, which was run on this build by hand after the sign-offs
+(below).
 
 The worktree has no lock folder beside it, so every configuration reports
 ``lock`` as not applicable; the lock was compared in run 22's sign-offs.
@@ -69,3 +71,50 @@ ECO bank::
    SIGNOFF PASS btb_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 as run 22's (setup +33.9 ps, hold +11.0 ps, 67 cells, 8,707 cycles).
+
+ECO top (ended 05:50)::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... power_mw=133.14 ... setup_slack_ns=0.006692 hold_slack_ns=0.008804 ...
+   SIGNOFF PASS btb_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+as run 22's.
+
+``btb_top``: **no verdict.** Its sign-off ran beside the ECO top's and the
+own checks, and at about 2,100 s, after ``lvs`` had passed, the kernel's
+out-of-memory killer stopped one of its processes (``Out of memory: Killed
+process 13283 (python3) ... anon-rss:19538160kB``)::
+
+   make: *** [Makefile:331: signoff-top] Killed
+   make: Target 'signoff' not remade because of errors.
+
+Every class that had ended before it passed (design to LVS). Run 20 ran the
+same two sign-offs side by side with 5.2 GB to spare; here the two top-size
+sign-offs with the own checks beside them did not fit in 47 GB. The top's
+database is bit for bit run 22's, whose sign-off passed (``--record``), but
+the release verdict of ``btb_top`` has to come from ``signoff run
+signoff/btb_top.toml --release`` on this build, alone or with no other
+top-size job; that was not possible before the session's end. The
+Makefile's ``signoff`` target still lets the two top sign-offs run together;
+making the ECO top's wait for the top's is the next change to it.
+
+Own checks
+----------
+
+All passed (``make own-checks`` of ab30a84's list)::
+
+   PASS flat timing slow: setup wns 14.8 ps, hold wns 8.8 ps   (base and ECO alike)
+   PASS flat timing fast: setup wns 213.1 ps, hold wns 8.9 ps
+   PASS port clock btb_bank slow / fast, btb_top slow / fast
+   XCHECK PASS: 1220 cycles with every control output known
+   SCAN PASS 4 chains (bank), 20 chains (top), 4 chains (ECO bank)
+
+and, by hand afterwards in the same worktree, ``make check-vt-guard``::
+
+   round 0: 5 paths within 5 ps, 61 cells made SLVT, setup wns 7.9 ps
+   Error: vt_eco.tcl, 64 hold went from 1.0 to -9.5 ps
+   check-vt-guard: PASS, the SLVT stage stopped on the planted hold path
+
+Make ended at 06:03 UTC, 7 h 15 min after the start, with the one failed
+target above.

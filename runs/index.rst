@@ -263,10 +263,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 24 release run of run 22's flow from an empty build folder
      - ab30a84, worktree moved to f27c343 (same flow files)
      - btb_bank, ECO bank, btb_top, ECO top
-     - bank and ECO bank sign-off PASS with the release bars; top under way
-     - bank +73.7, ECO bank +33.9; top -27.2 routed, as run 22
+     - bank, ECO bank and ECO top SIGNOFF PASS with the release bars; the top's sign-off killed by the out-of-memory killer, no verdict; own checks pass
+     - bank +73.7, ECO bank +33.9, ECO top +6.7; top +7.9 in the flow, as run 22
      - 0
-     - bank +11.5, ECO bank +11.0; top -5.1 routed, as run 22
+     - bank +11.5, ECO bank +11.0, ECO top +8.9; top +7.9 in the flow, as run 22
      - 0
      - 0
      - stages bit-identical to run 22's where compared

@@ -79,10 +79,13 @@ f6adc04) gives:
 `runs/signoff.csv` holds run 22's records for all four configurations
 (9c90c93). A release run of this flow from an empty build folder (run 24,
 `make -k -j3 signoff SIGNOFF_FLAGS=--release`, worktree at f27c343, whose
-flow files are run 22's) had, at this commit, given the release verdict
-SIGNOFF PASS for `btb_bank` and `btb_bank_eco`, every figure as recorded,
-and rebuilt the top bit for bit as run 22's through detailed route; the top
-was in its post-route stage.
+flow files are run 22's, 7 h 15 min) rebuilt every database bit for bit as
+run 22's and gave the release verdict SIGNOFF PASS for `btb_bank`,
+`btb_bank_eco` and `btb_top_eco`, every figure as recorded, and its own
+checks all passed. The top's own sign-off ran beside the ECO top's and was
+stopped by the kernel's out-of-memory killer after LVS, so `btb_top` has no
+release verdict from run 24 (its `--record` sign-off of the same database in
+run 22 passed).
 
 HEAD's flow is run 22's. A probe found that the top's balance and
 global-route stages timed the ports against a register 35 to 48 ps earlier
@@ -163,10 +166,10 @@ Open (`signoff/pending` is empty; these are not sign-off items):
 - The port reference read again in every stage (Design review, row 17) is
   a patch tried only at the top's global route (run 23); a full run with it,
   its sign-off and its release are open.
-- The release run of run 22's flow (run 24, from an empty build folder) had
-  not ended at this commit: the bank and the ECO bank passed with the release
-  bars; the top's and the ECO top's sign-offs and the own checks were still
-  to run.
+- Run 24 lacks the release verdict of `btb_top`: its sign-off was killed
+  for memory beside the ECO top's. It is to be run again alone on run 24's
+  build (`signoff run signoff/btb_top.toml --release`), and the Makefile's
+  `signoff` target should make the ECO top's sign-off wait for the top's.
 - The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
   (run 22), because the leaf buffers go in after the tree builder has
   balanced the tree and nothing balances them again. No sign-off limit
@@ -218,7 +221,8 @@ Icarus and KLayout.
   `signoff-top-eco`, `own-checks`). A top's sign-off needs up to 20 GB and
   the ECO top's route 18 GB, so on a 48 GB machine no more than two such jobs
   should run together (in run 20 the two together left 5.2 GB free at the
-  least).
+  least; in run 24 the two top sign-offs with the own checks beside them did
+  not fit, and the top's was killed).
 - Own checks: `make own-checks` (after `make handoff`) runs flat timing of
   both revisions, port clock, four-state, floorplan, the SLVT stage's planted
   fault (`make check-vt-guard`) and the scan shift simulations; singly:
