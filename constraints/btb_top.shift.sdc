@@ -7,8 +7,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # shift mode
 # scan_en is high in shift mode, so every scan flop loads from its chain
 set_case_analysis 1 [get_ports scan_en]
-# test_mode is high in shift mode, so every clock gate is held open
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is left free: it drives only the clock gates' SE, and held constant at 1 the
+# timer passes no clock through a gate, which would leave every flop behind one unclocked
+# and untimed; free, the gated flops are clocked and their chain checks are timed
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

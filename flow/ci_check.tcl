@@ -4,9 +4,6 @@ set mode $::env(MODE)
 load_stage $build/5_global_place.odb $mode
 set block [ord::get_db_block]
 
-# icg cells with SE held at 1 pass no rising edge in opensta, which would leave the gated flops
-# unclocked in shift, so test_mode is freed to check them
-if {$mode eq "shift"} { unset_case_analysis [get_ports test_mode] }
 set failures {}
 
 # every endpoint constrained, every input delayed, no loop (unmatched names are found in the log)

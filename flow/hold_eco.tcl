@@ -25,7 +25,7 @@ global_route -start_incremental
 # hold miss on the routed parasitics gets a buffer in front of its pin
 set mended 0
 foreach state {0 1} {
-  set_case_analysis $state [get_ports {scan_en test_mode}]
+  set_scan_state $state
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -36,7 +36,7 @@ foreach state {0 1} {
     incr mended
   }
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_scan_state 0
 puts "endpoints given a buffer: $mended"
 
 # only the new buffers move, and the nets of their pins are routed again

@@ -79,6 +79,18 @@ proc repair_setup {} {
   unset_dont_touch $clock_gates
 }
 
+# the test inputs' two states in the post-route hold mending: functional, both low, and shift,
+# scan_en high with test_mode free as in the shift constraints, since a constant 1 on the clock
+# gates' SE leaves the timer no clock through them and every gated flop untimed
+proc set_scan_state {state} {
+  if {$state} {
+    set_case_analysis 1 [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+  } else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}
+
 proc repair_hold {margin} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin

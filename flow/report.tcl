@@ -4,12 +4,6 @@ set mode $::env(MODE)
 load_stage $build/6_place.odb $mode
 estimate_parasitics -placement
 
-# icg cells with SE held at 1 pass no rising edge in opensta, so test_mode is freed to time
-# the gated flops in shift. It stays a constant in that mode, so its own paths are dropped.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_false_path -from [get_ports test_mode]
-}
 
 set block [ord::get_db_block]
 set cells 0

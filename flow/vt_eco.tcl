@@ -17,12 +17,12 @@ set before [slack_lines func]
 proc worst_hold {} {
   set worst {}
   foreach state {0 1} {
-    set_case_analysis $state [get_ports {scan_en test_mode}]
+    set_scan_state $state
     foreach corner {slow fast} {
       lappend worst [sta::worst_slack_scene $corner min]
     }
   }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_scan_state 0
   return [tcl::mathfunc::min {*}$worst]
 }
 set hold_before [worst_hold]

@@ -132,7 +132,7 @@ repair_hold [expr {$hold_margin + 4}]
 # shift are timed by their own case analysis.
 set mended 0
 foreach state {0 1} {
-  set_case_analysis $state [get_ports {scan_en test_mode}]
+  set_scan_state $state
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -143,7 +143,7 @@ foreach state {0 1} {
     incr mended
   }
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_scan_state 0
 puts "endpoints given a buffer after hold repair: $mended"
 
 # only new and resized cells move, and every net of a moved cell or with new pins is routed again
