@@ -55,7 +55,7 @@ set_output_delay {*}$register_port -min 0 $register_port_outputs
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_port 0 [get_ports cfg_rst_n]
-# rst_n and cfg_rst_n are asynchronous at the pins and feed only their two-flop
+# rst_n and cfg_rst_n are asynchronous at the pins and feed only two-flop
 # synchronizers, so the path is bounded to one core period instead of timed to a clock
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # the synchronizer absorbs a late or early edge, so the reset has no hold check

@@ -521,7 +521,9 @@ The registers live in the core domain.
 The request is registered on ``cfg_clk`` and synchronized into ``clk`` by two
 flops.
 The access is performed once in the core domain, when the synchronized request
-is high and the core's acknowledge is low and the core is not in reset.
+is high, the core's acknowledge is low, the core is not in reset, and the
+synchronized request has been low in some cycle since the register-port reset
+as the core sees it (``cfg_rst_n`` synchronized into ``clk``).
 The core then raises its acknowledge, with the read data held in a core
 register.
 The core's acknowledge is cleared at the end of every cycle in which the
@@ -573,6 +575,8 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and are each
 synchronized by two flops of their own domain, for both assertion and
 release.
+``cfg_rst_n`` is also synchronized into ``clk`` by two flops, so that the
+register port's core side knows of that reset before ``cfg_clk`` has run.
 The core reset passes one more register after its synchronizer, so that
 ``upd_ready`` can fall one cycle before the reset acts.
 When ``rst_n`` is sampled low at edge E, the synchronized reset is low from the
@@ -624,6 +628,10 @@ The request register, the acknowledge synchronizer, ``cfg_ack`` and
 ``cfg_rdata`` are cleared, so no request is seen during the reset and
 ``cfg_ack`` is low.
 The core side sees the request fall and drops its acknowledge.
+When ``cfg_rst_n`` is sampled low at a ``clk`` edge E, the core side performs
+no access from the cycle after edge E+2 until it has seen the request low
+after the reset, so the power-up contents of the request register are never
+acted on.
 An access already performed in the core stays performed.
 A request raised in the first ``cfg_clk`` cycle after the reset ends is
 handled normally.

@@ -34,7 +34,7 @@ reason = "core reset pin, asynchronous, taken through a two-flop synchronizer on
 scheme = "reset"
 from = ["cfg_rst_n"]
 modes = ["func"]
-reason = "register-port reset pin, asynchronous, taken through a two-flop synchronizer on cfg_clk"
+reason = "register-port reset pin, asynchronous, taken through a two-flop synchronizer on cfg_clk and another on clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,6 +1,7 @@
 module btb_regs (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             test_mode,
   input  logic             request,
   input  logic             request_write,
@@ -29,6 +30,7 @@ module btb_regs (
 );
 
   logic        request_sync;
+  logic        port_idle_seen;
   logic        perform;
   logic        register_write;
   logic        read_enable;
@@ -51,8 +53,20 @@ module btb_regs (
     .q   (request_sync)
   );
 
+  // the port's request register and held fields are reset only at a cfg_clk edge, so until
+  // then the core would see their power-up contents: no access is performed until the request
+  // has been seen low since the port's reset (cfg_rst_n synchronized into clk). The core reset
+  // leaves this alone, so a request held through a core reset is performed after it.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      port_idle_seen <= 1'b0;
+    end else if (!request_sync) begin
+      port_idle_seen <= 1'b1;
+    end
+  end
+
   // one access per request, never in reset
-  assign perform = request_sync & ~core_ack & ~reset;
+  assign perform = request_sync & ~core_ack & ~reset & port_idle_seen;
   assign register_write = perform & request_write;
 
   // reset clears the acknowledge only once the request is low

@@ -6,12 +6,14 @@ module btb_reset_sync (
   output logic core_rst_n,
   output logic core_reset,
   output logic core_reset_pending,
-  output logic cfg_reset
+  output logic cfg_reset,
+  output logic port_reset_core
 );
 
   logic core_rst_n_sync;
   logic core_reset_q;
   logic cfg_rst_n_sync;
+  logic cfg_rst_n_core;
 
   btb_sync u_core_sync (
     .clk (clk),
@@ -30,11 +32,20 @@ module btb_reset_sync (
     .q   (cfg_rst_n_sync)
   );
 
+  // the register-port reset as the core sees it, from the pin, so that it is known in clk
+  // even before cfg_clk has run
+  btb_sync u_port_sync (
+    .clk (clk),
+    .d   (cfg_rst_n),
+    .q   (cfg_rst_n_core)
+  );
+
   assign core_reset = core_reset_q;
   assign core_reset_pending = ~core_rst_n_sync;
 
   // the banks register core_rst_n at their pins, one cycle behind the top
   assign core_rst_n = ~core_reset_q;
   assign cfg_reset = ~cfg_rst_n_sync;
+  assign port_reset_core = ~cfg_rst_n_core;
 
 endmodule

@@ -44,6 +44,7 @@ module btb_top (
   logic core_reset_pending;
   logic [1:0]       lookup_captured;
   logic cfg_reset;
+  logic port_reset_core;
 
   logic             enable;
   logic [4:0]       current_tag;
@@ -130,7 +131,8 @@ module btb_top (
     .core_rst_n (core_rst_n),
     .core_reset (core_reset),
     .core_reset_pending (core_reset_pending),
-    .cfg_reset  (cfg_reset)
+    .cfg_reset  (cfg_reset),
+    .port_reset_core (port_reset_core)
   );
 
   // west column
@@ -423,6 +425,7 @@ module btb_top (
   btb_regs u_regs (
     .clk             (clk),
     .reset           (core_reset),
+    .port_reset      (port_reset_core),
     .test_mode       (test_mode),
     .request         (request),
     .request_write   (request_write),
