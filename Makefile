@@ -347,22 +347,28 @@ include flow/eco.mk
 # top, for its bank's sign-off (the top's levels item reads the bank's report), so that with
 # make -k -j3 the bank's sign-off runs while the top is built and every result is reported
 # SIGNOFF_FLAGS=--release applies the release bars instead, against the figures on record
+# the two top sign-offs fit side by side in 47 GB but not with the own checks beside them (run
+# 24), so the own checks wait for both through a lock and the sign-offs wait for them
 .PHONY: signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco own-checks
 SIGNOFF_FLAGS ?= --record
+TOP_LOCK := build/top-memory.lock
 signoff-bank: handoff-bank
 	signoff run signoff/btb_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top signoff-bank
-	signoff run signoff/btb_top.toml $(SIGNOFF_FLAGS)
+	@mkdir -p build
+	flock --shared $(TOP_LOCK) signoff run signoff/btb_top.toml $(SIGNOFF_FLAGS)
 
 signoff-bank-eco: $(ECO_BANK)/handoff/btb_bank.gds
 	signoff run signoff/btb_bank_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_bank_eco
 
 signoff-top-eco: $(ECO_TOP)/handoff/btb_top.gds signoff-bank-eco
-	signoff run signoff/btb_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_top_eco
+	@mkdir -p build
+	flock --shared $(TOP_LOCK) signoff run signoff/btb_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/btb_top_eco
 
 own-checks: handoff
-	$(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top check-vt-guard
+	@mkdir -p build
+	flock --exclusive $(TOP_LOCK) $(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top check-vt-guard
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final
 	LEVEL=btb_bank DATABASE=$(ECO)/btb_bank/final.odb scripts/scan_shift.sh build/scan_sim/btb_bank_eco
 
