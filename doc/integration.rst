@@ -328,6 +328,6 @@ against the 9,000 cycles required; the testbench measured 8,707 with a lookup
 and a waiting update in every cycle.
 The ECO bank adds six flops to chain 0 of each bank, and its views replace
 the base bank's at the top.
-In the base revision a bank that receives a lookup or an update in every
-cycle gives the walker no slot, so a pass can stall, and a recycled context
-gets no hits until it ends.
+In the base revision a bank that receives a lookup or an update-engine
+request in every cycle gives the walker no slot, so a pass can stall, and a
+recycled context gets no hits until it ends.

@@ -470,7 +470,8 @@ walker, with the same rules as a bank's, and these differences:
   context tag.
 * The update engine chooses the matching way, else the lowest invalid way,
   else the way that a 2-bit replacement counter names, and the counter then
-  advances by one.
+  advances by one.  There is one counter for the whole table, reset to 0,
+  and it advances only when it names the victim.
 * The engines use the top's dead mask, without delay.
 * The slot of cycle k (which the macros sample at the edge that ends cycle k)
   is requested by the lookup of edge 5 combinationally in cycle k, and by the
@@ -559,6 +560,7 @@ address     name                  access  reset    contents
 0x17        ``PASSES``            RW      0        passes completed
 ==========  ====================  ======  =======  ===================================================
 
+Bits that the table does not name read as 0, and writes to them are ignored.
 Counters are 32 bits and wrap.
 Writing a counter loads the written value.
 A counter counts an event at the edge at which the event is registered:
@@ -633,6 +635,8 @@ no access from the cycle after edge E+2 until it has seen the request low
 after the reset, so the power-up contents of the request register are never
 acted on.
 An access already performed in the core stays performed.
+A request held through the reset is seen again after it, performed (a second
+time if it was performed before) and acknowledged.
 A request raised in the first ``cfg_clk`` cycle after the reset ends is
 handled normally.
 The core's lookups, updates and registers are unaffected.
