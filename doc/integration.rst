@@ -183,8 +183,10 @@ Constraints by mode
        on ``cfg_clk``. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
        every output carries 5 fF.
    * - ``shift``
-     - both clocks at 10 ns, ``scan_en`` and ``test_mode`` held at 1, 4 ns
-       each way on every port
+     - both clocks at 10 ns, ``scan_en`` held at 1, 4 ns each way on every
+       port. ``test_mode`` is high in this mode but is left free in the
+       constraints, because with the clock gates' ``SE`` held at 1 the timer
+       passes no clock through them and the gated flops would go untimed.
    * - both
      - the two clocks are asynchronous; the register port's request, address
        and data into ``clk`` and the acknowledge and read data back are each
