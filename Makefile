@@ -238,7 +238,7 @@ clean-flow:
 	rm -rf $(BANK) $(TOP)
 
 # functional checks and the project's own scripts
-.PHONY: ci bench-signoff early-bank early-top xcheck xcheck-fails
+.PHONY: ci bench-signoff early-bank early-top xcheck xcheck-core-first xcheck-fails
 
 bench-signoff:
 	signoff run signoff/btb_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
@@ -252,6 +252,10 @@ early-top: $(TOP)/1_synth.odb
 xcheck:
 	scripts/xcheck.sh build/xcheck
 
+# the core reset ends before cfg_clk's first rising edge, and the port reset is released later
+xcheck-core-first:
+	scripts/xcheck.sh build/xcheck_core_first +core_first
+
 # the four-state check must reject unknown macro data reaching pred_hit
 xcheck-fails:
 	rm -rf build/xcheck_fault && mkdir -p build/xcheck_fault
@@ -260,7 +264,7 @@ xcheck-fails:
 	@if RTL_ROOT=build/xcheck_fault scripts/xcheck.sh build/xcheck_fault/out; then \
 	  echo "xcheck passed a design with unknown hits"; exit 1; fi
 
-ci: bench-signoff xcheck xcheck-fails ci-flow early-bank early-top check-floorplan-bank check-floorplan-fails
+ci: bench-signoff xcheck xcheck-core-first xcheck-fails ci-flow early-bank early-top check-floorplan-bank check-floorplan-fails
 
 # scan shift simulation through every chain, of the placed levels unless SCAN_STAGE=final
 SCAN_STAGE ?= 6_place

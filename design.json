@@ -72,7 +72,7 @@
       "+test=context",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers",
+      "+test=power_up",
       "+test=indirect",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -4,6 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 out=${1:-build/xcheck}
+shift $(( $# > 0 ))
 rtl_root=${RTL_ROOT:-.}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$out"
@@ -21,6 +22,6 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s btb_xcheck_tb \
   tests/xcheck/btb_xcheck_tb.sv \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
 
-vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || true
+vvp -n "$out/xcheck.vvp" "$@" > "$out/run.log" 2>&1 || true
 grep -v '^warning: ce_in=1' "$out/run.log" | tail -n 15
 grep -q '^XCHECK PASS' "$out/run.log"

@@ -6,6 +6,8 @@ module btb_tb;
   localparam real DRIVE_DELAY = 0.102;
   localparam real CFG_PERIOD = 10.0;
   localparam real CFG_PHASE = 3.204;
+  // first cfg_clk rise of the power-up order, off every clk rising edge as CFG_PHASE is
+  localparam real CFG_POWER_UP_RISE = 9.604;
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -60,10 +62,13 @@ module btb_tb;
     logic [31:0] expect_mask;
   } cfg_op_t;
 
+  // the power-up order is known before time 0, so that cfg_clk can start high without an edge
+  bit          power_up_order = $test$plusargs("test=power_up");
+
   // ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        cfg_clk = 1'b0;
+  logic        cfg_clk = power_up_order;
   logic        cfg_rst_n = 1'b0;
   logic        lookup_valid_0 = 1'b0;
   logic [47:0] lookup_addr_0 = '0;
@@ -233,7 +238,13 @@ module btb_tb;
   end
 
   initial begin
-    #(CFG_PHASE);
+    if (power_up_order) begin
+      #(CFG_POWER_UP_RISE - CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end else begin
+      #(CFG_PHASE);
+    end
     forever begin
       cfg_clk = 1'b1;
       #(CFG_PERIOD / 2.0);
@@ -248,6 +259,7 @@ module btb_tb;
   logic core_shadow_live = 1'b0;
   logic cfg_shadow_meta = 1'b0;
   logic cfg_shadow_sync = 1'b0;
+  int   cfg_edges = 0;
 
   always @(posedge clk) begin
     core_shadow_meta <= rst_n;
@@ -264,6 +276,7 @@ module btb_tb;
   always @(posedge cfg_clk) begin
     cfg_shadow_meta <= cfg_rst_n;
     cfg_shadow_sync <= cfg_shadow_meta;
+    cfg_edges <= cfg_edges + 1;
   end
 
   // failures
@@ -811,7 +824,7 @@ module btb_tb;
   real         cfg_raise_time = 0.0;
 
   initial begin
-    repeat (7)
+    repeat (power_up_order ? 4 : 7)
       @(posedge cfg_clk);
     #(DRIVE_DELAY);
     cfg_rst_n = 1'b1;
@@ -2777,15 +2790,48 @@ module btb_tb;
   endtask
 
   task automatic run_registers();
-    branch_t branch;
-    branch_t near;
-    logic [47:0] addr;
     repeat (60)
       next_cycle();
     core_checking = 1'b1;
     core_reset_release();
     switch_now(0);
     next_cycle();
+    register_checks();
+  endtask
+
+  // power-up order: the core reset ends at about 8 ns, before cfg_clk first rises
+  task automatic run_power_up();
+`ifdef POWER_UP_REQUEST
+    // a request in the port's request register at power-up. The deposit reaches inside the
+    // design, so it is built only with +define+POWER_UP_REQUEST and never in sign-off.
+    logic [7:0]  address;
+    logic [31:0] data;
+    address = ADDR_CTRL;
+    data = '0;
+    void'($value$plusargs("power_up_address=%h", address));
+    void'($value$plusargs("power_up_data=%h", data));
+    dut.u_cfg_port.request = 1'b1;
+    dut.u_cfg_port.request_write = 1'b1;
+    dut.u_cfg_port.request_address = address;
+    dut.u_cfg_port.request_data = data;
+`endif
+
+    // the model's request register starts clear, since from a random start the model would act on it
+    model.request_q = 1'b0;
+    run_cycles(4);
+    core_checking = 1'b1;
+    core_reset_release();
+    if (cfg_edges != 0)
+      fail($sformatf("setup: cfg_clk rose %0d times before the core reset ended", cfg_edges));
+    switch_now(0);
+    next_cycle();
+    register_checks();
+  endtask
+
+  task automatic register_checks();
+    branch_t branch;
+    branch_t near;
+    logic [47:0] addr;
 
     // reset values
     cfg_expect(ADDR_STATUS, 32'h0001_0003);
@@ -3324,6 +3370,10 @@ module btb_tb;
       selected = 11;
       watchdog_cycles = 16000;
     end
+    if (test_name == "power_up") begin
+      selected = 12;
+      watchdog_cycles = 16000;
+    end
     if (selected == 0) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
@@ -3394,6 +3444,12 @@ module btb_tb;
   initial begin
     wait (selected == 11);
     run_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 12);
+    run_power_up();
     finish_run();
   end
 
