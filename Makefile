@@ -239,6 +239,7 @@ clean-flow:
 
 # functional checks and the project's own scripts
 .PHONY: ci bench-signoff early-bank early-top xcheck xcheck-core-first xcheck-fails
+.PHONY: bench-power-up bench-power-up-fails
 
 bench-signoff:
 	signoff run signoff/btb_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
@@ -264,7 +265,22 @@ xcheck-fails:
 	@if RTL_ROOT=build/xcheck_fault scripts/xcheck.sh build/xcheck_fault/out; then \
 	  echo "xcheck passed a design with unknown hits"; exit 1; fi
 
-ci: bench-signoff xcheck xcheck-core-first xcheck-fails ci-flow early-bank early-top check-floorplan-bank check-floorplan-fails
+# the power-up run with a write deposited in the port's request register at time 0; sign-off
+# never builds it, because the deposit reaches inside the design
+bench-power-up:
+	BENCH_DEFINES=POWER_UP_REQUEST scripts/bench.sh build/bench_power_up +test=power_up
+
+# the power-up run must reject a port that acts on its request register's power-up contents
+bench-power-up-fails:
+	rm -rf build/bench_power_up_fault && mkdir -p build/bench_power_up_fault
+	git archive HEAD rtl | tar -x -C build/bench_power_up_fault
+	patch -d build/bench_power_up_fault -p1 -s < tests/faults/port_idle_guard.patch
+	@if RTL_ROOT=build/bench_power_up_fault BENCH_DEFINES=POWER_UP_REQUEST \
+	  scripts/bench.sh build/bench_power_up_fault/out +test=power_up; then \
+	  echo "the power-up run passed a port that performs its power-up request"; exit 1; fi
+
+ci: bench-signoff xcheck xcheck-core-first xcheck-fails bench-power-up bench-power-up-fails ci-flow early-bank early-top \
+  check-floorplan-bank check-floorplan-fails
 
 # scan shift simulation through every chain, of the placed levels unless SCAN_STAGE=final
 SCAN_STAGE ?= 6_place

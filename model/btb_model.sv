@@ -72,6 +72,8 @@ module btb_model #(
   logic core_reset;
   logic cfg_reset_meta;
   logic cfg_reset_sync;
+  logic port_reset_meta;
+  logic port_reset_sync;
 
   assign core_reset = core_reset_q;
 
@@ -143,6 +145,7 @@ module btb_model #(
   logic        request_meta;
   logic        request_sync;
   logic        core_ack;
+  logic        request_low_seen;
   logic [31:0] core_rdata;
   logic        ack_meta;
   logic        ack_sync;
@@ -281,7 +284,7 @@ module btb_model #(
   logic        register_write;
   logic [31:0] register_read;
   always_comb begin
-    perform = request_sync && !core_ack && !core_reset;
+    perform = request_sync && !core_ack && !core_reset && request_low_seen;
     register_write = perform && request_write_q;
     register_read = '0;
     case (request_addr_q)
@@ -333,6 +336,15 @@ module btb_model #(
     core_reset_q <= !core_reset_sync;
     request_meta <= request_q;
     request_sync <= request_meta;
+
+    // the request register holds its power-up contents until cfg_clk has run, so nothing is
+    // performed after a register-port reset until the request has been seen low
+    port_reset_meta <= cfg_rst_n;
+    port_reset_sync <= port_reset_meta;
+    if (!port_reset_sync)
+      request_low_seen <= 1'b0;
+    else if (!request_sync)
+      request_low_seen <= 1'b1;
 
     // acknowledge is cleared by the request alone, so a core reset cannot cut it short
     if (!request_sync)

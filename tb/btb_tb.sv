@@ -2775,6 +2775,9 @@ module btb_tb;
     cfg_wait();
     cfg_hold_in_reset = 1'b0;
 
+    // reset ahead of the request at the core
+    port_reset_before_request();
+
     // random resets
     for (int trial = 0; trial < 6; trial++) begin
       for (int index = 0; index < 3; index++)
@@ -2787,6 +2790,39 @@ module btb_tb;
     cfg_read_op(ADDR_LOOKUPS, 1'b0, '0, '0);
     cfg_wait();
     traffic = TRAFFIC_NONE;
+  endtask
+
+  // cfg_rst_n falls at the core drive point 3.6 ns to one clk period more before the cfg_clk edge
+  // that registers a write, and the write is dropped in the reset. The request register still takes the write,
+  // but the core sees the port reset two clk edges after the pin, a cycle before the request can
+  // pass its synchronizer, so the write must not be performed.
+  task automatic port_reset_before_request();
+    logic [31:0] switches;
+    real         request_edge;
+    bit          reached = 1'b0;
+
+    // write raised
+    cfg_read_now(ADDR_CTX_SWITCHES, switches);
+    cfg_write_op(ADDR_CTX_SWITCHES, ~switches);
+    while (cfg_phase != 1)
+      next_cycle();
+
+    // port reset ahead of the edge
+    request_edge = cfg_raise_time - DRIVE_DELAY + CFG_PERIOD;
+    while (request_edge - $realtime >= 3.6 + clk_high + clk_low)
+      next_cycle();
+    cfg_rst_n = 1'b0;
+    cfg_hold_in_reset = 1'b0;
+    cfg_reset_cycles = 2;
+    while (cfg_reset_cycles > 0 || cfg_rst_n == 1'b0) begin
+      next_cycle();
+      reached |= model.request_sync;
+    end
+    if (!reached)
+      fail("setup: the write never reached the core's request synchronizer");
+
+    // write not performed
+    cfg_expect(ADDR_CTX_SWITCHES, switches);
   endtask
 
   task automatic run_registers();
@@ -2816,8 +2852,6 @@ module btb_tb;
     dut.u_cfg_port.request_data = data;
 `endif
 
-    // the model's request register starts clear, since from a random start the model would act on it
-    model.request_q = 1'b0;
     run_cycles(4);
     core_checking = 1'b1;
     core_reset_release();
