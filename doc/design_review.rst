@@ -13,6 +13,9 @@ and the buffer at ``rsp_hit``'s pin (run 22).
 Row 17 was found by a probe of run 22's databases
 (``scripts/probe_port_reference.tcl``) while a test of the top's SLVT stage
 was written.
+Rows 18 and 19 were found after release 1.0, row 18 by simulating power-up
+from random states and row 19 by timing a scan flop behind a clock gate on
+the kit's cells; both are fixed in the RTL and constraints of run 25.
 The last column names the testbench run (``test=NAME``) or the layout run that
 covers each fix.
 
@@ -99,7 +102,7 @@ covers each fix.
        reset is acknowledged after it.
      - ``test=core_reset`` with a reset during a register read and write and
        an access in the first cycle after, ``test=cfg_reset`` and
-       ``test=registers``
+       ``test=power_up`` (the register checks after a power-up)
    * - 8
      - The plan crossed the banks eastward on M7, but M7 is vertical in ASAP7,
        the banks own M1 to M6 and M8 carries power, so no layer can cross a
@@ -225,3 +228,27 @@ covers each fix.
        top's balance and global-route stages on run 22's tree: setup after
        repair at global route -24.8 ps against -73.7 ps, both timed on the
        mean); no full run yet, so not yet covered
+   * - 18
+     - At power-up the core reset ends before ``cfg_clk`` has risen once.
+       The register port's request register and held fields are reset only
+       at a ``cfg_clk`` edge, so the core performs an access from their
+       power-up contents, for example a write of 0 to ``CTRL`` after which
+       every lookup misses and every update is dropped.
+     - high
+     - ``cfg_rst_n`` is also synchronized into ``clk``, and the core performs
+       no access until it has seen the request low since that reset. The core
+       reset leaves this condition alone, so a request held through a core
+       reset is still performed after it.
+     - ``test=power_up`` (with the request deposited at power-up, ``make
+       bench-power-up``), ``make xcheck-core-first``, ``test=cfg_reset``
+   * - 19
+     - The shift constraints held ``test_mode`` at 1. It drives the clock
+       gates' ``SE``, and with ``SE`` a constant 1 the timer passes no clock
+       through a gate, so no flop behind a gate was timed in shift: on the
+       bank's placed database 2,330 endpoints had a hold check against 6,945
+       with ``test_mode`` free.
+     - high
+     - The shift constraints leave ``test_mode`` free, and the post-route
+       hold stages time their shift state the same way, so the gated flops'
+       scan inputs are mended and signed off.
+     - ``scripts/probe_shift_clocks.tcl``; run 25's shift sign-off
