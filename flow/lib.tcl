@@ -97,6 +97,19 @@ proc repair_hold {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# test_mode is a constant in the functional constraints, so neither buffer_ports nor the repairs
+# give it a buffer, but it is timed in shift and must meet one at its pin
+proc buffer_test_mode {} {
+  set bterm [[ord::get_db_block] findBTerm test_mode]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set loads [get_pins -of_objects [get_nets test_mode] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -load_pins $loads -location [list $x $y] \
+    -buffer_name port_buf_test_mode
+  puts "test_mode: buffer at the pin, [llength $loads] loads"
+}
+
 proc area_of {instances} {
   set area 0.0
   foreach inst $instances {

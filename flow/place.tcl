@@ -27,6 +27,7 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "output ports given a buffer of their own: $port_buffers"
+buffer_test_mode
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, then legal rows

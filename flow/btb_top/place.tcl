@@ -7,6 +7,7 @@ estimate_parasitics -placement
 # every port meets a buffer first: the lookup inputs' hold repair buffered only the capture
 # branch of 57 ports and left their other loads on the port (run 14)
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_test_mode
 
 # slew, capacitance, fanout and wire length, then legal rows
 repair_design_top
