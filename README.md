@@ -21,7 +21,34 @@ the north band, and the context table, merge, indirect table and output logic
 in the east column (Design plan, Top outline). The routed bank of run 22 is in
 `doc/img/btb_bank_routed.png`.
 
-**Status: release 1.0 is signed off in both revisions at both levels. Its
+**Status of HEAD: not signed off; run 25 is under way.** Two faults found
+after release 1.0 change what was laid out and signed off (Design review,
+rows 18 and 19). The register port could perform an access from the power-up
+contents of its request register when the core reset ended before `cfg_clk`
+first rose, for example a write of 0 to `CTRL` after which every lookup
+misses. The shift constraints held `test_mode` at 1, and with the clock
+gates' `SE` a constant 1 OpenSTA passes no clock through them, so the flow's
+own shift reports and its post-route hold mending left every flop behind a
+gate untimed. HEAD mends both. The core performs no access until it has seen
+the request low since the register-port reset (`cfg_rst_n` synchronized into
+`clk`). Both shift SDCs leave `test_mode` free, the flow's shift timing reads
+them as they are, and each level's placement puts a buffer at `test_mode`'s
+pin, which sign-off's port-buffer check asks for once the port is timed. The
+new tests (`test=power_up`, `make bench-power-up` with its planted fault, a
+zero-start case in `test=cfg_reset`, and `make xcheck-core-first`) each fail
+on the RTL before the guard and pass on HEAD's, and `make ci` passes.
+
+Run 25 builds both levels of both revisions again from an empty build folder
+(`make -k -j3 signoff`, worktree at fc53c41; record in `runs/`). RUN25_STATE
+
+Release 1.0 and run 22 below were built from the RTL before the guard and
+signed off under the old shift constraints. The sign-off command times the
+flops behind a gate held open by itself, so their shift figures include the
+gated flops: run 22's bank, rebuilt bit for bit in run 25, had 13,854 timed
+endpoints under the old shift SDC and 13,872 under the new one, the 18 more
+being the gates' `SE` pins.
+
+**Release 1.0 is signed off in both revisions at both levels. Its
 release run (run 20: `make -k -j3 signoff SIGNOFF_FLAGS=--release` from an
 empty build folder at 9c604ee, 7 h 08 min) gave the release verdict SIGNOFF
 PASS for all four configurations, with every recorded figure reproduced; its
@@ -87,14 +114,13 @@ stopped by the kernel's out-of-memory killer after LVS, so `btb_top` has no
 release verdict from run 24 (its `--record` sign-off of the same database in
 run 22 passed).
 
-HEAD's flow is run 22's. A probe found that the top's balance and
-global-route stages timed the ports against a register 35 to 48 ps earlier
-than the mean that the later stages use (Design review, row 17). The fix,
-every stage reading its constraints again once its parasitics are in, was
-tried at the top's global route on run 22's tree (run 23, by hand on 4
-threads): setup after repair went from -73.7 to -24.8 ps. It is kept as a
-patch (`runs/23-port-reference.diff`) and is not in the flow until a full run
-has signed it off.
+HEAD's flow is run 22's with the two changes above. A probe found that the
+top's balance and global-route stages timed the ports against a register 35
+to 48 ps earlier than the mean that the later stages use (Design review, row
+17). The fix, every stage reading its constraints again once its parasitics
+are in, was tried at the top's global route on run 22's tree (run 23, by hand
+on 4 threads): setup after repair went from -73.7 to -24.8 ps. It is kept as a
+patch (`runs/23-port-reference.diff`) and is not in the flow.
 
 ## Targets and measured results
 
@@ -161,15 +187,22 @@ stage on the routed top, with all four configurations signed off and every
 own check passed on them (run 22); a planted-fault check of the SLVT stage's
 hold guard.
 
-Open (`signoff/pending` is empty; these are not sign-off items):
+Closed since release 1.0 and run 22: the register port's power-up guard in
+the RTL, specification, model and bench, with its tests; shift constraints
+that time the gated flops, read alike by the flow, CI and sign-off; a buffer
+at `test_mode`'s pin in each level's placement.
 
+Open (`signoff/pending` is empty):
+
+- HEAD's design is signed off in no configuration until run 25's sign-offs
+  pass (RUN25_OPEN).
 - The port reference read again in every stage (Design review, row 17) is
   a patch tried only at the top's global route (run 23); a full run with it,
   its sign-off and its release are open.
 - Run 24 lacks the release verdict of `btb_top`: its sign-off was killed
-  for memory beside the ECO top's. It is to be run again alone on run 24's
-  build (`signoff run signoff/btb_top.toml --release`), and the Makefile's
-  `signoff` target should make the ECO top's sign-off wait for the top's.
+  for memory beside the ECO top's, and its build was lost with the machine
+  before it could be run alone. HEAD's design supersedes it. The Makefile now
+  keeps the own checks from running beside the two top sign-offs.
 - The bank's whole-tree skew at SS rose from 83.1 ps (run 10) to 105.4 ps
   (run 22), because the leaf buffers go in after the tree builder has
   balanced the tree and nothing balances them again. No sign-off limit
@@ -205,9 +238,15 @@ Icarus and KLayout.
 - Test command (CI, `.ci/run`; last run on a clean clone with an empty HOME
   passed at 2ef636c): `make ci`. It runs `signoff run
   signoff/btb_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check
-  and its planted fault, the bank through global placement with its
+  in both reset orders and its planted fault, the register port's power-up
+  bench and its planted fault, the bank through global placement with its
   constraint checks, `signoff run --early` on both levels, and the floorplan
   and scan check with its planted fault.
+- Register port at power-up: `make bench-power-up bench-power-up-fails`
+  (the bench with a request deposited in the port at power-up, and the same
+  on a copy of the RTL without the guard, which must fail) and `make
+  xcheck-core-first` (the four-state check with the core reset released
+  before `cfg_clk` first rises); all three are in `make ci`.
 - Both levels of both revisions to GDS and views: `make handoff` (database,
   GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level; the
   top is built on the routed bank's views; stages rerun when the content of
@@ -222,7 +261,9 @@ Icarus and KLayout.
   the ECO top's route 18 GB, so on a 48 GB machine no more than two such jobs
   should run together (in run 20 the two together left 5.2 GB free at the
   least; in run 24 the two top sign-offs with the own checks beside them did
-  not fit, and the top's was killed).
+  not fit, and the top's was killed). The `signoff` target therefore runs the
+  own checks' timing group under an exclusive lock (`flock`) that the two top
+  sign-offs hold shared.
 - Own checks: `make own-checks` (after `make handoff`) runs flat timing of
   both revisions, port clock, four-state, floorplan, the SLVT stage's planted
   fault (`make check-vt-guard`) and the scan shift simulations; singly:
