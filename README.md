@@ -236,7 +236,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Verilator,
 Icarus and KLayout.
 
 - Test command (CI, `.ci/run`; last run on a clean clone with an empty HOME
-  passed at 2ef636c): `make ci`. It runs `signoff run
+  passed at 6ed9410): `make ci`. It runs `signoff run
   signoff/btb_top.toml --only lock,design,bench,mutants,coverage`, the four-state reset check
   in both reset orders and its planted fault, the register port's power-up
   bench and its planted fault, the bank through global placement with its
