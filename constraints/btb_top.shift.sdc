@@ -37,7 +37,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat lookup_* upd_valid upd_pc* upd_target* upd_type* ctx_* scan_en test_mode $core_scan_in]]
+set core_inputs [get_ports [concat lookup_* upd_valid upd_pc* upd_target* upd_type* ctx_* scan_en $core_scan_in]]
 set core_outputs [get_ports [concat pred_* upd_ready $core_scan_out]]
 set register_port_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in[19]}]
 set register_port_outputs [get_ports {cfg_ack cfg_rdata* scan_out[19]}]
@@ -51,6 +51,15 @@ set_input_delay {*}$register_port -max 4000 $register_port_inputs
 set_input_delay {*}$register_port -min 0 $register_port_inputs
 set_output_delay {*}$register_port -max 4000 $register_port_outputs
 set_output_delay {*}$register_port -min 0 $register_port_outputs
+
+# test_mode reaches clock gates of both clocks, so it has a budget on each, and a path from one
+# clock's budget to the other clock's gates is not a path
+set_input_delay {*}$core -max 4000 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+set_input_delay {*}$register_port -max 4000 -add_delay [get_ports test_mode]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports test_mode]
+set_false_path -from [get_clocks clk] -through [get_ports test_mode] -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through [get_ports test_mode] -to [get_clocks clk]
 
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

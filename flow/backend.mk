@@ -15,8 +15,10 @@ btb_bank_GLOBAL_ROUTE := flow/global_route.tcl
 btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
 btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
-btb_bank_ROUTED := $(BANK)/9_clock_eco.odb
-btb_top_ROUTED := $(TOP)/9_vt_eco.odb
+btb_bank_ROUTED := $(BANK)/9_slew_eco.odb
+btb_top_ROUTED := $(TOP)/9_slew_eco.odb
+btb_bank_SLEW_INPUT := $(BANK)/9_clock_eco.odb
+btb_top_SLEW_INPUT := $(TOP)/9_vt_eco.odb
 btb_bank_SHARED := $(BANK_SHARED)
 btb_top_SHARED := $(TOP_SHARED) $(BANK)/views/btb_bank.lef $(BANK)/views/btb_bank_slow.insertion $(BANK_TIMING)
 
@@ -46,6 +48,12 @@ $$($(1)_DIR)/clock_eco.stamp: $$($(1)_CLOCK_ECO) flow/scan_chains.tcl constraint
 	$$(stamp)
 $$($(1)_DIR)/9_clock_eco.odb: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/clock_eco.stamp
 	$$(call stage,$(1),9_clock_eco,$$(firstword $$($(1)_CLOCK_ECO)),DATABASE=$$< DATABASE_OUT=$$@)
+
+# the last slew misses on the routed parasitics, their drivers made stronger
+$$($(1)_DIR)/slew_eco.stamp: flow/slew_eco.tcl flow/btb_top/route_retry.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
+	$$(stamp)
+$$($(1)_DIR)/9_slew_eco.odb: $$($(1)_SLEW_INPUT) $$($(1)_DIR)/slew_eco.stamp
+	$$(call stage,$(1),9_slew_eco,flow/slew_eco.tcl,DATABASE=$$< DATABASE_OUT=$$@)
 
 # fill, final database, DEF, netlist and parasitics
 $$($(1)_DIR)/finish.stamp: flow/finish.tcl constraints/$(1).func.sdc $$($(1)_SHARED) FORCE
