@@ -56,5 +56,50 @@ Run
 12:36 UTC, then ``make -k -j3 signoff`` at d46bd98 from 14:00 UTC (no bank
 input differs between the two commits). The bank's stages took 84 minutes
 (route 2,262 s, post-route clock stage 1,620 s), and its ``final.def``
-(SHA-256 prefix 085758efdc812c79) is run 22's bit for bit: the new shift
-state in the post-route hold stages did not change the bank.
+(SHA-256 prefix 085758efdc812c79) was run 22's bit for bit: the new shift
+state in the post-route hold stages changed nothing in the bank.
+
+That bank's sign-off (``--record``) passed every item but one, shift
+included::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: test_mode
+
+   setup_slack_shift_SS_ns 3.163332, hold_slack_shift_FF_ns 0.011532
+
+Against run 22's record of the same database, ``timed_endpoints`` went from
+13,854 to 13,872 (the 18 clock gates' ``SE`` pins) and ``exceptions`` from 4
+to 3: the sign-off command had timed the gated flops under the old shift
+SDC too, as its help for ASAP7 says, and what the old SDC hid was only from
+the flow's own reports and hold stages.
+
+``buffer_ports`` skips an input under case analysis, and ``test_mode`` is a
+constant in the functional SDC, so no stage had buffered it. A trial
+``buffer_ports -inputs`` on the bank's placed database buffered 182 inputs
+and left ``test_mode`` on its 18 gates. Each level's placement now puts a
+``BUFx4`` at ``test_mode``'s pin (fc53c41), and the run went on from the
+bank's floorplan at 14:10 UTC.
+
+The perturbed bank routed at +19.2 ps setup (run 22: +63.3 ps) and, after its
+post-route clock stage, +18.0 ps setup and +8.6 ps hold at FF. Its sign-off
+then failed only electrical/slew: one net of 25 fF on an ``AND3x1``
+(``_36931_``, ``u_compare.touch_way`` to ``u_plru``) gave its loads 327.9,
+326.9 and 320.9 ps at SS against 320 ps, with the flow's own timing showing
+the same three pins. The placement stage repairs slew on estimated wires
+only, so a last stage on each level's routed database
+(``flow/slew_eco.tcl``, 109e98d) makes the driver of each net over the limit
+stronger in place; a trial on the bank's post-route database chose
+``AND3x2``, which cleared all three pins before routing (0.1 um of
+displacement, four nets to route again).
+
+Meanwhile the top had been built on the first bank to global route (setup
++34.9 ps and hold +12.9 ps SS and +1.1 ps FF after repair), and its shift
+report at placement failed two paths by 2,953 ps: ``test_mode``, now timed,
+had only the core clock's budget, and its paths to the register port's
+clock gates fell under the 1,176 ps bound between the two clocks. The top's
+shift SDC now gives ``test_mode`` 4 ns on each clock and makes a path from
+one clock's budget to the other clock's gates false. On that placed top the
+shift worst slack is then +493.2 ps setup and +5.8 ps hold, and the register
+port's gates have +5,836 ps against ``cfg_clk``. ``make -k -j3 signoff`` was
+started again at 109e98d at 16:28 UTC, from the bank's slew stage.
