@@ -103,3 +103,64 @@ one clock's budget to the other clock's gates false. On that placed top the
 shift worst slack is then +493.2 ps setup and +5.8 ps hold, and the register
 port's gates have +5,836 ps against ``cfg_clk``. ``make -k -j3 signoff`` was
 started again at 109e98d at 16:28 UTC, from the bank's slew stage.
+
+Bank
+----
+
+The slew stage took 1,813 s on 8 threads (its detailed route ran over the
+whole bank for four nets) and left no pin over the limit; its report::
+
+   cells resized: 1, pins over the slew limit after routing: 0
+   func slow: setup wns 18.1 ps tns 0.0 ps, hold wns 36.6 ps tns 0.0 ps
+   func fast: setup wns 251.9 ps tns 0.0 ps, hold wns 8.3 ps tns 0.0 ps
+
+Its views differ from the first bank's (``btb_bank_slow.insertion`` 235.6
+against 235.4 ps, pin capacitances and arcs in the last digits), so the top
+was rebuilt from global placement on them. The bank's sign-off
+(``--record``, 16:59 to 17:09 UTC)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS btb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 22
+     - run 25
+   * - setup, func SS
+     - +73.7 ps
+     - +18.1 ps
+   * - hold, func FF
+     - +11.5 ps
+     - +8.5 ps
+   * - setup, shift SS
+     - --
+     - +3,163.4 ps
+   * - hold, shift FF
+     - --
+     - +8.5 ps
+   * - clock-pin slew at TT
+     - 48.0 ps
+     - 44.9 ps
+   * - port skew at SS
+     - 23.8 ps
+     - 24.5 ps
+   * - IR drop
+     - 0.48%
+     - 0.48%
+   * - power
+     - 28.58 mW
+     - 28.59 mW
+   * - timed endpoints
+     - 13,854
+     - 13,872
+
+The bank lost 55.6 ps of setup against run 22's. The one buffer at
+``test_mode``'s pin changed every later stage's choices; the worst path
+(``u_update.set[1]`` to ``u_update.data_wdata[113]``) now carries three
+placement buffers of 160 to 200 ps slew. It is positive and was not
+pursued, since the issue mended here is the design's and the bank meets
+every limit.

@@ -1,18 +1,18 @@
 name,figure,value
 btb_bank,bench_lookup_latency_cycles,6
 btb_bank,bench_lookups_per_cycle,2
-btb_bank,cell_area_um2,3806.72
+btb_bank,cell_area_um2,3809.03
 btb_bank,core_area_um2,16710.1
 btb_bank,die_area_um2,17876.9
 btb_bank,excepted_endpoints,0
-btb_bank,exceptions,4
-btb_bank,hold_slack_ns,0.011532
+btb_bank,exceptions,3
+btb_bank,hold_slack_ns,0.008455
 btb_bank,period_ns,1.176
-btb_bank,power_mw,28.5844
-btb_bank,setup_slack_ns,0.073738
+btb_bank,power_mw,28.5874
+btb_bank,setup_slack_ns,0.018139
 btb_bank,synth_cells,26088
-btb_bank,timed_endpoints,13854
-btb_bank,wire_length_um,187094
+btb_bank,timed_endpoints,13872
+btb_bank,wire_length_um,188878
 btb_bank_eco,bench_clear_sweep_cycles,4355
 btb_bank_eco,bench_lookup_latency_cycles,6
 btb_bank_eco,bench_lookups_per_cycle,2
