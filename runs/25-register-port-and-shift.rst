@@ -161,6 +161,5 @@ was rebuilt from global placement on them. The bank's sign-off
 The bank lost 55.6 ps of setup against run 22's. The one buffer at
 ``test_mode``'s pin changed every later stage's choices; the worst path
 (``u_update.set[1]`` to ``u_update.data_wdata[113]``) now carries three
-placement buffers of 160 to 200 ps slew. It is positive and was not
-pursued, since the issue mended here is the design's and the bank meets
-every limit.
+placement buffers of 160 to 200 ps slew. The slack is positive and the bank
+meets every limit, so it was not pursued in this run.
