@@ -39,7 +39,20 @@ zero-start case in `test=cfg_reset`, and `make xcheck-core-first`) each fail
 on the RTL before the guard and pass on HEAD's, and `make ci` passes.
 
 Run 25 builds both levels of both revisions again from an empty build folder
-(`make -k -j3 signoff`, worktree at fc53c41; record in `runs/`). RUN25_STATE
+(`make -k -j3 signoff`, worktree at 109e98d; record in
+`runs/25-register-port-and-shift.rst`). Two more changes came out of it: the
+bank, perturbed by the buffer at `test_mode`, routed one net over the 320 ps
+slew limit, so a last stage on each level's routed database makes the driver
+of such a net stronger (`flow/slew_eco.tcl`), and the top's shift SDC gives
+`test_mode` a budget on each clock, since it reaches the register port's
+clock gates too. At this commit:
+
+- `btb_bank` **SIGNOFF PASS** (run 25: setup +18.1 ps, hold +8.5 ps at FF,
+  shift setup +3,163.4 ps and hold +8.5 ps, clock-pin slew 44.9 ps at TT,
+  port skew 24.5 ps, IR drop 0.48%, 28.59 mW); its `runs/signoff.csv` rows
+  are run 25's.
+- The ECO bank, the top and the ECO top of run 25 are being built; none has
+  a sign-off yet, and their `runs/signoff.csv` rows are still run 22's.
 
 Release 1.0 and run 22 below were built from the RTL before the guard and
 signed off under the old shift constraints. The sign-off command times the
@@ -114,7 +127,7 @@ stopped by the kernel's out-of-memory killer after LVS, so `btb_top` has no
 release verdict from run 24 (its `--record` sign-off of the same database in
 run 22 passed).
 
-HEAD's flow is run 22's with the two changes above. A probe found that the
+HEAD's flow is run 22's with the changes above. A probe found that the
 top's balance and global-route stages timed the ports against a register 35
 to 48 ps earlier than the mean that the later stages use (Design review, row
 17). The fix, every stage reading its constraints again once its parasitics
@@ -194,8 +207,8 @@ at `test_mode`'s pin in each level's placement.
 
 Open (`signoff/pending` is empty):
 
-- HEAD's design is signed off in no configuration until run 25's sign-offs
-  pass (RUN25_OPEN).
+- HEAD's design: the sign-offs of the ECO bank, the top and the ECO top
+  (run 25, under way), then the own checks and a release run.
 - The port reference read again in every stage (Design review, row 17) is
   a patch tried only at the top's global route (run 23); a full run with it,
   its sign-off and its release are open.
