@@ -248,7 +248,10 @@ covers each fix.
        bank's placed database 2,330 endpoints had a hold check against 6,945
        with ``test_mode`` free.
      - high
-     - The shift constraints leave ``test_mode`` free, and the post-route
-       hold stages time their shift state the same way, so the gated flops'
-       scan inputs are mended and signed off.
-     - ``scripts/probe_shift_clocks.tcl``; run 25's shift sign-off
+     - The shift constraints leave ``test_mode`` free, with a budget on each
+       clock at the top, and the post-route hold stages time their shift
+       state the same way, so the gated flops' scan inputs are mended there.
+       Each level's placement puts a buffer at ``test_mode``'s pin, since
+       ``buffer_ports`` skips an input held constant in the functional SDC.
+     - ``scripts/probe_shift_clocks.tcl``; run 25's shift sign-off of the
+       bank (the top's is open)

@@ -137,8 +137,8 @@ patch (`runs/23-port-reference.diff`) and is not in the flow.
 
 ## Targets and measured results
 
-The table gives release 1.0's figures, each with its run; run 22's, at
-HEAD's flow, are in the status above and in its run record.
+The table gives release 1.0's figures, each with its run; run 22's and run
+25's are in the status above and in their run records.
 
 | target | requirement | measured | source |
 |---|---|---|---|
