@@ -270,6 +270,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - stages bit-identical to run 22's where compared
+   * - 25 register-port guard, shift constraints with test_mode free, test_mode buffer, slew stage
+     - d2f0c89 (bank to views), fc53c41, 109e98d (from the bank's slew stage on)
+     - btb_bank, ECO bank, btb_top, ECO top
+     - bank SIGNOFF PASS; ECO bank, top and ECO top under way
+     - bank +18.1 (sign-off)
+     - 0
+     - bank +8.5 (sign-off)
+     - 0
+     - 0
+     - bank 26,088 cells at synthesis
 
 Records of the runs that decided something follow.
 
@@ -296,3 +306,4 @@ Records of the runs that decided something follow.
    22-bank-tree-chain
    23-port-reference-trial
    24-release
+   25-register-port-and-shift
