@@ -52,14 +52,10 @@ set_input_delay {*}$register_port -min 0 $register_port_inputs
 set_output_delay {*}$register_port -max 4000 $register_port_outputs
 set_output_delay {*}$register_port -min 0 $register_port_outputs
 
-# test_mode reaches clock gates of both clocks, so it has a budget on each, and a path from one
-# clock's budget to the other clock's gates is not a path
-set_input_delay {*}$core -max 4000 [get_ports test_mode]
-set_input_delay {*}$core -min 0 [get_ports test_mode]
-set_input_delay {*}$register_port -max 4000 -add_delay [get_ports test_mode]
-set_input_delay {*}$register_port -min 0 -add_delay [get_ports test_mode]
-set_false_path -from [get_clocks clk] -through [get_ports test_mode] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports test_mode] -to [get_clocks clk]
+# test_mode is set before the shift clocks start and held through the shift, and it reaches the
+# clock gates of both clocks, so like the resets it is bounded to one core period from the pin
+set_input_delay {*}$core 0 [get_ports test_mode]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports test_mode]
 
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
