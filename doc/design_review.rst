@@ -248,8 +248,9 @@ covers each fix.
        bank's placed database 2,330 endpoints had a hold check against 6,945
        with ``test_mode`` free.
      - high
-     - The shift constraints leave ``test_mode`` free, with a budget on each
-       clock at the top, and the post-route hold stages time their shift
+     - The shift constraints leave ``test_mode`` free (at the top bounded to
+       one core period from its pin, since it reaches gates of both clocks),
+       and the post-route hold stages time their shift
        state the same way, so the gated flops' scan inputs are mended there.
        Each level's placement puts a buffer at ``test_mode``'s pin, since
        ``buffer_ports`` skips an input held constant in the functional SDC.

@@ -186,8 +186,9 @@ Constraints by mode
      - both clocks at 10 ns, ``scan_en`` held at 1, 4 ns each way on every
        port. ``test_mode`` is high in this mode but is left free in the
        constraints, because with the clock gates' ``SE`` held at 1 the timer
-       passes no clock through them and the gated flops would go untimed. It
-       reaches clock gates of both clocks, so it has the 4 ns on each.
+       passes no clock through them and the gated flops would go untimed. At
+       the top it reaches clock gates of both clocks, so like the resets it
+       has no port budget and is bounded to 1,176 ps from the pin.
    * - both
      - the two clocks are asynchronous; the register port's request, address
        and data into ``clk`` and the acknowledge and read data back are each

@@ -98,11 +98,20 @@ Meanwhile the top had been built on the first bank to global route (setup
 report at placement failed two paths by 2,953 ps: ``test_mode``, now timed,
 had only the core clock's budget, and its paths to the register port's
 clock gates fell under the 1,176 ps bound between the two clocks. The top's
-shift SDC now gives ``test_mode`` 4 ns on each clock and makes a path from
-one clock's budget to the other clock's gates false. On that placed top the
-shift worst slack is then +493.2 ps setup and +5.8 ps hold, and the register
-port's gates have +5,836 ps against ``cfg_clk``. ``make -k -j3 signoff`` was
-started again at 109e98d at 16:28 UTC, from the bank's slew stage.
+shift SDC first gave ``test_mode`` 4 ns on each clock and made a path from
+one clock's budget to the other clock's gates false (109e98d), and
+``make -k -j3 signoff`` was started again at 109e98d at 16:28 UTC, from the
+bank's slew stage. ``signoff run --early`` on the top's netlist then
+rejected those false paths (``constrained``: a crossing without a bound),
+and a 10 ns bound in their place broke the locked 1.176 ns limit on
+``set_max_delay`` (``sdc``). ``test_mode`` is set before the shift clocks
+start and held through the shift, so, like the resets, it now has no port
+budget and every path from its pin is bounded to 1,176 ps (dd96a5e), which
+the three early items pass. On the placed top the worst such path has
+553.3 ps of slack (into ``u_bank0``) and hold from the pin is +50.9 ps or
+more. The top had reached its detailed route on the first top shift SDC;
+since the shift SDC is an input of the placement stage's reports, make was
+started again at dd96a5e at 17:44 UTC and rebuilt the top from placement.
 
 Bank
 ----

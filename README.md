@@ -39,13 +39,13 @@ zero-start case in `test=cfg_reset`, and `make xcheck-core-first`) each fail
 on the RTL before the guard and pass on HEAD's, and `make ci` passes.
 
 Run 25 builds both levels of both revisions again from an empty build folder
-(`make -k -j3 signoff`, worktree at 109e98d; record in
+(`make -k -j3 signoff`, worktree at dd96a5e; record in
 `runs/25-register-port-and-shift.rst`). Two more changes came out of it: the
 bank, perturbed by the buffer at `test_mode`, routed one net over the 320 ps
 slew limit, so a last stage on each level's routed database makes the driver
-of such a net stronger (`flow/slew_eco.tcl`), and the top's shift SDC gives
-`test_mode` a budget on each clock, since it reaches the register port's
-clock gates too. At this commit:
+of such a net stronger (`flow/slew_eco.tcl`), and in the top's shift SDC `test_mode`, which also reaches the register
+port's clock gates, is bounded to one core period from its pin like the
+resets. At this commit:
 
 - `btb_bank` **SIGNOFF PASS** (run 25: setup +18.1 ps, hold +8.5 ps at FF,
   shift setup +3,163.4 ps and hold +8.5 ps, clock-pin slew 44.9 ps at TT,
