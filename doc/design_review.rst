@@ -255,4 +255,4 @@ covers each fix.
        Each level's placement puts a buffer at ``test_mode``'s pin, since
        ``buffer_ports`` skips an input held constant in the functional SDC.
      - ``scripts/probe_shift_clocks.tcl``; run 25's shift sign-off of the
-       bank (the top's is open)
+       bank and the ECO bank (the tops' are open)

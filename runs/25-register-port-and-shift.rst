@@ -172,3 +172,30 @@ The bank lost 55.6 ps of setup against run 22's. The one buffer at
 (``u_update.set[1]`` to ``u_update.data_wdata[113]``) now carries three
 placement buffers of 160 to 200 ps slew. The slack is positive and the bank
 meets every limit, so it was not pursued in this run.
+
+ECO bank
+--------
+
+The ECO bank was rebuilt on this bank by its scripted stages (incremental
+route 2,395 s on 4 threads). Its sign-off (``--record``, 17:55 to 18:05
+UTC)::
+
+   PASS  frozen       8 of 8 items passed
+   SIGNOFF PASS btb_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   cells_added 69, cells_moved 0, cells_removed 6, cells_resized 2
+   setup_slack_ns 0.012589, hold_slack_ns 0.008485
+   setup_slack_shift_SS_ns 3.162864, hold_slack_shift_FF_ns 0.008485
+   bench_sweep_cycles 8707, ir_drop_pct 0.483, power_mw 28.605
+
+Against run 22's ECO bank: setup +12.6 ps (+33.9), hold +8.5 ps (+11.0), 69
+cells added (67). ``runs/signoff.csv`` holds the rows of both banks from this
+run.
+
+Top
+---
+
+At landing the top was rebuilt from placement on the slew-staged bank's
+views (placement: setup +88.6 ps, hold +5.7 ps at FF; shift setup +495.0 ps)
+and was in its global route. Its stages, the ECO top and the sign-offs of
+both tops are still to come.

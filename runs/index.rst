@@ -273,10 +273,10 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
    * - 25 register-port guard, shift constraints with test_mode free, test_mode buffer, slew stage
      - d2f0c89 (bank to views), fc53c41, 109e98d (from the bank's slew stage on)
      - btb_bank, ECO bank, btb_top, ECO top
-     - bank SIGNOFF PASS; ECO bank, top and ECO top under way
-     - bank +18.1 (sign-off)
+     - bank and ECO bank SIGNOFF PASS; top and ECO top under way
+     - bank +18.1, ECO bank +12.6 (sign-off)
      - 0
-     - bank +8.5 (sign-off)
+     - bank +8.5, ECO bank +8.5 (sign-off)
      - 0
      - 0
      - bank 26,088 cells at synthesis

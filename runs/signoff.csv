@@ -17,19 +17,19 @@ btb_bank_eco,bench_clear_sweep_cycles,4355
 btb_bank_eco,bench_lookup_latency_cycles,6
 btb_bank_eco,bench_lookups_per_cycle,2
 btb_bank_eco,bench_sweep_cycles,8707
-btb_bank_eco,cell_area_um2,3813.84
+btb_bank_eco,cell_area_um2,3816.29
 btb_bank_eco,core_area_um2,16710.1
 btb_bank_eco,die_area_um2,17876.9
-btb_bank_eco,eco_cells_added_moved,67
+btb_bank_eco,eco_cells_added_moved,69
 btb_bank_eco,excepted_endpoints,0
-btb_bank_eco,exceptions,4
-btb_bank_eco,hold_slack_ns,0.011026
+btb_bank_eco,exceptions,3
+btb_bank_eco,hold_slack_ns,0.008485
 btb_bank_eco,period_ns,1.176
-btb_bank_eco,power_mw,28.5993
-btb_bank_eco,setup_slack_ns,0.03386
+btb_bank_eco,power_mw,28.6053
+btb_bank_eco,setup_slack_ns,0.012589
 btb_bank_eco,synth_cells,26332
-btb_bank_eco,timed_endpoints,13878
-btb_bank_eco,wire_length_um,189096
+btb_bank_eco,timed_endpoints,13896
+btb_bank_eco,wire_length_um,190907
 btb_top,bench_lookup_latency_cycles,6
 btb_top,bench_lookups_per_cycle,2
 btb_top,cell_area_um2,3475.8

@@ -49,10 +49,15 @@ resets. At this commit:
 
 - `btb_bank` **SIGNOFF PASS** (run 25: setup +18.1 ps, hold +8.5 ps at FF,
   shift setup +3,163.4 ps and hold +8.5 ps, clock-pin slew 44.9 ps at TT,
-  port skew 24.5 ps, IR drop 0.48%, 28.59 mW); its `runs/signoff.csv` rows
-  are run 25's.
-- The ECO bank, the top and the ECO top of run 25 are being built; none has
-  a sign-off yet, and their `runs/signoff.csv` rows are still run 22's.
+  port skew 24.5 ps, IR drop 0.48%, 28.59 mW);
+- `btb_bank_eco` **SIGNOFF PASS** (run 25: 69 cells added, none moved, setup
+  +12.6 ps, hold +8.5 ps, shift setup +3,162.9 ps and hold +8.5 ps, sweep
+  8,707 cycles, IR drop 0.48%, 28.61 mW);
+- the top and the ECO top of run 25 are being built (the top was in its
+  global route at this commit); neither has a sign-off yet.
+
+The `runs/signoff.csv` rows of both banks are run 25's, those of the two
+tops still run 22's.
 
 Release 1.0 and run 22 below were built from the RTL before the guard and
 signed off under the old shift constraints. The sign-off command times the
@@ -207,8 +212,8 @@ at `test_mode`'s pin in each level's placement.
 
 Open (`signoff/pending` is empty):
 
-- HEAD's design: the sign-offs of the ECO bank, the top and the ECO top
-  (run 25, under way), then the own checks and a release run.
+- HEAD's design: the sign-offs of the top and the ECO top (run 25, under
+  way), then the own checks and a release run.
 - The port reference read again in every stage (Design review, row 17) is
   a patch tried only at the top's global route (run 23); a full run with it,
   its sign-off and its release are open.
