@@ -18,8 +18,8 @@ The picture is the routed top of run 22 (supply nets hidden): the 2 by 2
 bank block with 10.8 um channels, the clock trunk and the lookup bundle along
 the middle channel, the update input in the south band, the register port in
 the north band, and the context table, merge, indirect table and output logic
-in the east column (Design plan, Top outline). The routed bank of run 22 is in
-`doc/img/btb_bank_routed.png`.
+in the east column (Design plan, Top outline). The routed bank of run 25
+(signed off, written by its finish stage) is in `doc/img/btb_bank_routed.png`.
 
 **Status of HEAD: not signed off; run 25 is under way.** Two faults found
 after release 1.0 change what was laid out and signed off (Design review,
