@@ -195,7 +195,24 @@ run.
 Top
 ---
 
-At landing the top was rebuilt from placement on the slew-staged bank's
-views (placement: setup +88.6 ps, hold +5.7 ps at FF; shift setup +495.0 ps)
-and was in its global route. Its stages, the ECO top and the sign-offs of
-both tops are still to come.
+The top was rebuilt from placement on the slew-staged bank's views. Its
+flow reports, against run 22's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 22: setup SS / hold SS / hold FF (ps)
+     - run 25: setup SS / hold SS / hold FF (ps)
+   * - placement
+     - --
+     - +88.6 / +36.1 / +5.7 (shift setup +495.0)
+   * - clock tree, after repair
+     - --
+     - +1.0 / -49.1 / -46.9
+   * - global route, after repair
+     - -73.7 / -- / +7.3
+     - -7.2 / +13.6 / +6.0
+
+It then went into detailed route at 18:15 UTC. Its post-route stages, the
+ECO top and the sign-offs of both tops are still to come.
