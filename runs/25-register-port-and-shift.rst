@@ -213,6 +213,10 @@ flow reports, against run 22's:
    * - global route, after repair
      - -73.7 / -- / +7.3
      - -7.2 / +13.6 / +6.0
+   * - detailed route, extracted
+     - -27.2 / -- / -5.1
+     - -14.1 / -4.4 / -15.8 (144.9 ps of hold TNS at FF)
 
-It then went into detailed route at 18:15 UTC. Its post-route stages, the
-ECO top and the sign-offs of both tops are still to come.
+The post-route stage, which repairs setup and hold on the routed parasitics,
+started at 19:16 UTC. The remaining stages, the ECO top and the sign-offs
+of both tops are still to come.

@@ -53,9 +53,9 @@ resets. At this commit:
 - `btb_bank_eco` **SIGNOFF PASS** (run 25: 69 cells added, none moved, setup
   +12.6 ps, hold +8.5 ps, shift setup +3,162.9 ps and hold +8.5 ps, sweep
   8,707 cycles, IR drop 0.48%, 28.61 mW);
-- the top and the ECO top of run 25 are being built (the top's global route
-  after repair: setup -7.2 ps, hold +6.0 ps at FF; it was in detailed route
-  at this commit); neither has a sign-off yet.
+- the top and the ECO top of run 25 are being built (the top routed at
+  setup -14.1 ps and hold -15.8 ps at FF, before its post-route stage, which
+  was running at this commit); neither has a sign-off yet.
 
 The `runs/signoff.csv` rows of both banks are run 25's, those of the two
 tops still run 22's.
