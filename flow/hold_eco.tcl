@@ -22,22 +22,30 @@ global_route -start_incremental
 
 # at the top, routing the post-route repair moves clock and data arrivals by a few ps (run 15: two scan
 # inputs 1.6 and 0.1 ps short at FF), so every endpoint of either mode still within 2 ps of a
-# hold miss on the routed parasitics gets a buffer in front of its pin
+# hold miss gets a buffer in front of its pin. A miss larger than one buffer's delay (run 25: a
+# clock slew buffer of the post-route stage left a walker register 18.3 ps short) gets another in
+# front of the pin in each round, until the timer, without wires on the new nets, shows the margin.
 set mended 0
+set endpoints {}
 foreach state {0 1} {
   set_scan_state $state
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0] {
-    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $load] \
-      -buffer_name holdfix_$mended -net_name net_holdfix_$mended
-    puts [format "%s: hold %.1f ps with scan_en %d, buffer in front" $load [get_property $path slack] $state]
-    incr mended
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2.0]
+    if {![llength $paths]} break
+    foreach path $paths {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $load] \
+        -buffer_name holdfix_$mended -net_name net_holdfix_$mended
+      puts [format "%s: hold %.1f ps with scan_en %d, buffer in front" $load [get_property $path slack] $state]
+      dict set endpoints $load 1
+      incr mended
+    }
   }
 }
 set_scan_state 0
-puts "endpoints given a buffer: $mended"
+puts "hold buffers: $mended, at [dict size $endpoints] endpoints"
 
 # only the new buffers move, and the nets of their pins are routed again
 set locked {}
@@ -88,5 +96,5 @@ write_spef $build/$stage.spef
 read_spef $build/$stage.spef
 read_sdc constraints/$level.func.sdc
 report_stage $stage [concat [list "before"] $before \
-  [list "endpoints given a buffer: $mended, nets routed again: $rerouted"] [slack_lines func]]
+  [list "hold buffers: $mended, at [dict size $endpoints] endpoints, nets routed again: $rerouted"] [slack_lines func]]
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/${stage}_hold.rpt
