@@ -218,5 +218,38 @@ flow reports, against run 22's:
      - -14.1 / -4.4 / -15.8 (144.9 ps of hold TNS at FF)
 
 The post-route stage, which repairs setup and hold on the routed parasitics,
-started at 19:16 UTC. The remaining stages, the ECO top and the sign-offs
-of both tops are still to come.
+was stopped by the end of a session and run again from the routed database
+(19:32 to 21:23 UTC, 6,675 s, its detailed route stopped twice on a pin
+without access point and run again). Its report::
+
+   clock slew buffers: 3
+   cells new, moved or resized: 388, nets routed again: 381
+   func slow: setup wns 6.1 ps tns 0.0 ps, hold wns 17.5 ps tns 0.0 ps
+   func fast: setup wns 225.6 ps tns 0.0 ps, hold wns -18.3 ps tns -18.3 ps
+
+The one hold miss is ``u_indirect.u_walker.done``. On the routed database
+its clock pin sat on a trunk-level net (``clknet_3_6_0_clknet_trunk_18651_regs``,
+184.4 ps of slew) with hold at -0.1 ps. The stage gave it a slew buffer,
+timed its hold repair with no wire on the buffer's new net (the walker
+register then showed at least +10 ps), and after routing the register's
+clock arrived 27.3 ps later at FF (315.7 to 343.0 ps), leaving -18.3 ps.
+
+The last hold stage gave each endpoint within 2 ps of a miss one ``BUFx2``
+in each scan state, here two on the same pin, and after its route the pin
+was still 2.0 ps short::
+
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold -18.3 ps with scan_en 0, buffer in front
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold -17.0 ps with scan_en 1, buffer in front
+   func fast: setup wns 226.1 ps tns 0.0 ps, hold wns -2.0 ps tns -2.0 ps
+
+The SLVT stage's guard then stopped the build::
+
+   Error: vt_eco.tcl, 64 hold went from -2.0 to -2.0 ps
+
+The last hold stage now puts a buffer in front of such a pin in rounds
+until the timer, with no wires on the new nets, shows the 2 ps margin
+(b811812). Run on the post-route database without its route, it placed four
+buffers on that pin (-18.3, -17.0, -7.5 and +1.9 ps before each) and left
++11.2 ps estimated, with +196.0 ps of setup at SS on the pin. Make was
+started again at b811812 at 22:12 UTC: the top from its last hold stage,
+and the ECO bank from its last hold stage, which runs the same script.
