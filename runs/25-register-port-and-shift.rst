@@ -251,5 +251,5 @@ until the timer, with no wires on the new nets, shows the 2 ps margin
 (b811812). Run on the post-route database without its route, it placed four
 buffers on that pin (-18.3, -17.0, -7.5 and +1.9 ps before each) and left
 +11.2 ps estimated, with +196.0 ps of setup at SS on the pin. Make was
-started again at b811812 at 22:12 UTC: the top from its last hold stage,
+started again at b811812 at 22:05 UTC: the top from its last hold stage,
 and the ECO bank from its last hold stage, which runs the same script.
