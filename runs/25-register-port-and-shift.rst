@@ -253,3 +253,94 @@ buffers on that pin (-18.3, -17.0, -7.5 and +1.9 ps before each) and left
 +11.2 ps estimated, with +196.0 ps of setup at SS on the pin. Make was
 started again at b811812 at 22:05 UTC: the top from its last hold stage,
 and the ECO bank from its last hold stage, which runs the same script.
+
+With the new last hold stage the top went on to its sign-off::
+
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold -18.3 ps with scan_en 0, buffer in front
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold -17.0 ps with scan_en 0, buffer in front
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold -7.5 ps with scan_en 0, buffer in front
+   u_indirect.u_walker.done$_SDFF_PP0_/D: hold 1.9 ps with scan_en 0, buffer in front
+   hold buffers: 4, at 1 endpoints
+   func fast: setup wns 226.1 ps tns 0.0 ps, hold wns 6.8 ps tns 0.0 ps     (2,520 s)
+   cells made SLVT: 0                                                        (SLVT stage, 37 s)
+   cells resized: 0, pins over the slew limit after routing: 0              (slew stage, 49 s)
+
+The ECO bank's last hold stage, run again with the same script, found no
+endpoint within the margin, and the ECO top's retiming on the ECO bank's
+views repaired nothing (setup +6.5 ps, hold +7.7 ps at FF).
+
+Top sign-off
+------------
+
+``signoff run signoff/btb_top.toml --record`` (22:48 UTC to 00:00 UTC)
+passed every class but one::
+
+   FAIL  clocks       15 of 16 items passed, 3030 s
+           fail port_skew/func/SS/clk: 0.084204 ns (at most 0.0588), u_lookup_in.req_dead$_SDFF_PP0_/CLK at 0.495, mean 0.4108; 1 of 372 port registers over
+   SIGNOFF FAIL btb_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 22
+     - run 25
+   * - setup, func SS
+     - +7.9 ps
+     - +6.1 ps
+   * - hold, func SS / FF
+     - +8.8 / +8.9 ps
+     - +16.6 / +7.7 ps
+   * - setup, shift SS
+     - --
+     - +121.9 ps
+   * - clock-pin slew at TT
+     - 30.5 ps
+     - 38.7 ps
+   * - port skew at SS / TT / FF
+     - 51.9 ps at SS
+     - 84.2 / 58.7 / 44.8 ps (limit 58.8)
+   * - IR drop
+     - 0.97%
+     - 0.97%
+   * - power
+     - 133.08 mW
+     - 133.16 mW
+   * - timed endpoints
+     - 17,292
+     - 17,368
+
+The shift setup figure is the bound on ``test_mode``: every path from its pin
+is held to 1,176 ps. The ECO top's sign-off ran beside it and failed the
+same item with the same figure (4,047 s), and was then stopped by the
+kernel's out-of-memory killer (``Killed process 11541 (python3) ...
+anon-rss:14786552kB``) when a trial route of the fix below was started
+beside the two sign-offs, so ``btb_top_eco`` has no verdict from this run.
+The figures that ``--record`` wrote for the top are not copied into
+``runs/signoff.csv``, which keeps run 22's rows of both tops.
+
+The port skew miss
+------------------
+
+``u_lookup_in.req_dead`` sits in the north band 100 um from the driver of
+its clock net (``clkbuf_3_1_0_clknet_trunk_18651_regs`` at x = 304.7 um,
+y = 135.1 um), which the tree builder left it on with eight leaf buffers
+near the driver. Its clock pin was over the 60 ps slew target on the routed
+parasitics (223.5 ps at SS), so the post-route stage put a ``BUFx8`` beside
+it. There the buffer takes the branch's slow edge (154.0 ps at its input,
+arrival 476.2 ps in the flow's timing) and adds 50.5 ps, and the register is
+clocked at 526.7 ps, 84.2 ps after the port registers' mean in sign-off's
+terms. The project's own port clock script passes (largest distance 48.2 ps
+at SS) because it counts a register as a port register only when a path
+joins it to a port with no register between, and ``req_dead`` is not among
+its 370; sign-off counts 372.
+
+The fix tried is a stage after the post-route stage
+(``flow/btb_top/skew_eco.tcl``) that moves each of that stage's slew
+buffers lying more than 40 um from the driver of its input net beside that
+driver, so that the buffer drives the long wire with a fast edge, and
+routes the nets of its pins again. On the post-route database it moves two
+buffers::
+
+   clkslew_013478: 64.9 um from clkbuf_3_6_0_clknet_trunk_18651_regs, moved beside it
+   clkslew_213480: 132.4 um from clkbuf_3_1_0_clknet_trunk_18651_regs, moved beside it

@@ -270,16 +270,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - stages bit-identical to run 22's where compared
-   * - 25 register-port guard, shift constraints with test_mode free, test_mode buffer, slew stage
-     - d2f0c89 (bank to views), fc53c41, 109e98d (from the bank's slew stage on)
+   * - 25 register-port guard, shift constraints with test_mode free, test_mode buffer, slew stage, last hold stage in rounds
+     - d2f0c89 (bank to views), fc53c41, 109e98d (from the bank's slew stage on), dd96a5e (top from placement), b811812 (top from its last hold stage)
      - btb_bank, ECO bank, btb_top, ECO top
-     - bank and ECO bank SIGNOFF PASS; top and ECO top under way
-     - bank +18.1, ECO bank +12.6 (sign-off)
+     - bank and ECO bank SIGNOFF PASS; top SIGNOFF FAIL on port skew at SS only (84.2 ps, limit 58.8); ECO top failed the same item, then killed for memory; own checks pass
+     - bank +18.1, ECO bank +12.6, top +6.1 (sign-off)
      - 0
-     - bank +8.5, ECO bank +8.5 (sign-off)
+     - bank +8.5, ECO bank +8.5, top +7.7 (sign-off)
      - 0
      - 0
-     - bank 26,088 cells at synthesis
+     - bank 26,088 and top 14,248 cells at synthesis
 
 Records of the runs that decided something follow.
 
