@@ -344,3 +344,29 @@ buffers::
 
    clkslew_013478: 64.9 um from clkbuf_3_6_0_clknet_trunk_18651_regs, moved beside it
    clkslew_213480: 132.4 um from clkbuf_3_1_0_clknet_trunk_18651_regs, moved beside it
+
+Routed again and extracted (about 54 minutes on 6 threads, by hand in a
+scratch folder, output not used), it did not mend the miss::
+
+   u_lookup_in.req_dead$_SDFF_PP0_/CLK: clock arrival 526.1 ps, slew 19.7 ps at SS     (before)
+   u_lookup_in.req_dead$_SDFF_PP0_/CLK: clock arrival 511.7 ps, slew 99.7 ps at SS     (after)
+   u_indirect.u_walker.done$_SDFF_PP0_/CLK: clock arrival 546.6 ps, slew 21.5 ps at SS (before)
+   u_indirect.u_walker.done$_SDFF_PP0_/CLK: clock arrival 489.8 ps, slew 30.2 ps at SS (after)
+   func slow: setup wns 21.3 ps tns 0.0 ps, hold wns 16.6 ps tns 0.0 ps
+   func fast: setup wns 226.7 ps tns 0.0 ps, hold wns 7.9 ps tns 0.0 ps
+
+The ``BUFx8`` cannot drive 132 um of clock wire to the target slew, and with
+the same 31.7 ps between the flow's arrival and sign-off's (526.7 against
+495.0 ps) the register would still be about 69 ps after the mean. The script is kept as
+``runs/25-skew-trial.tcl`` and is not in the flow.
+
+The register is where it is because of its scan connection. It ends chain
+18, so its output drives ``scan_out_buffer_18`` for the pin
+``scan_out[18]`` at x = 276.4 um on the north edge, and one logic load;
+placement put it at x = 276.2 um, y = 238.7 um, straight south of that pin
+and far from every leaf of its tree. The fix belongs before the tree: the
+chain's last flop should not be pulled away from its clock, for example by
+ending each chain on a flop near its scan-out pin or by a buffer beside the
+flop for the scan-out path, so that the tree stage gives the register an
+ordinary leaf. That changes the top from placement on and was not started
+in this session.
