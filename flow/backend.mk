@@ -16,7 +16,7 @@ btb_top_GLOBAL_ROUTE := flow/btb_top/global_route.tcl flow/btb_top/repair.tcl
 btb_bank_CLOCK_ECO := flow/clock_eco.tcl
 btb_top_CLOCK_ECO := flow/btb_top/eco.tcl flow/btb_top/route_retry.tcl
 btb_bank_ROUTED := $(BANK)/9_slew_eco.odb
-btb_top_ROUTED := $(TOP)/9_slew_eco.odb
+btb_top_ROUTED := $(TOP)/9_skew_eco.odb
 btb_bank_SLEW_INPUT := $(BANK)/9_clock_eco.odb
 btb_top_SLEW_INPUT := $(TOP)/9_vt_eco.odb
 btb_bank_SHARED := $(BANK_SHARED)
@@ -88,6 +88,14 @@ $(TOP)/vt_eco.stamp: flow/vt_eco.tcl constraints/btb_top.func.sdc $(btb_top_SHAR
 
 $(TOP)/9_vt_eco.odb: $(TOP)/9_hold_eco.odb $(TOP)/vt_eco.stamp
 	$(call stage,btb_top,9_vt_eco,flow/vt_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
+
+# the top's port registers clocked further than sign-off's limit from the mean, each moved onto
+# a leaf of the tree clocked at the mean, on the routed database
+$(TOP)/skew_eco.stamp: flow/skew_eco.tcl flow/btb_top/route_retry.tcl constraints/btb_top.func.sdc $(btb_top_SHARED) FORCE
+	$(stamp)
+
+$(TOP)/9_skew_eco.odb: $(TOP)/9_slew_eco.odb $(TOP)/skew_eco.stamp
+	$(call stage,btb_top,9_skew_eco,flow/skew_eco.tcl,DATABASE=$< DATABASE_OUT=$@)
 
 $(eval $(call backend,btb_bank))
 $(eval $(call backend,btb_top))
