@@ -4,8 +4,9 @@
 # 25: u_lookup_in.req_dead, the last register of a scan chain, beside its scan-out pin and 100 um
 # from its net's driver) hangs on a long branch of the tree, which the post-route stage then
 # gives a slew buffer: 84.2 ps after the mean at SS. Such a register is moved beside the register
-# nearest to it on a leaf whose registers are clocked at the mean, and clocked from that leaf; a
-# buffer that then drives nothing is removed, and the nets of the moved cell are routed again.
+# nearest to it on a leaf whose registers are clocked near the mean, and clocked from that leaf;
+# a buffer that then drives nothing is removed, the drivers of the moved cell's nets are made
+# strong enough for the longer wires, and the changed nets are routed again.
 source flow/lib.tcl
 source flow/btb_top/route_retry.tcl
 
@@ -20,11 +21,11 @@ read_sdc constraints/$level.func.sdc
 set before [slack_lines func]
 
 # the register is moved when it is further than the limit (5% of the period) from the mean; a
-# leaf qualifies when its registers' mean is within a quarter of the limit
+# leaf qualifies when its registers' mean is within half of the limit
 set period [get_property [get_clocks clk] period]
 set limit [expr {0.05 * $period}]
 set move_share 1.0
-set leaf_share 0.25
+set leaf_share 0.5
 
 # the latency of each register's clock pin at the slow corner, midway between early and late,
 # as the SDC's port budgets measure it (Synopsys Design Constraints helper of sign-off)
@@ -111,8 +112,10 @@ foreach net [$block getNets] {
   set plain 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] || ![dict exists $latency $iterm]} { set plain 0; break }
+    set master [[$iterm getInst] getMaster]
+    # a clock gate is a sink of a leaf too, but no register of the mean
+    if {![$master isSequential] && ![string match ICG* [$master getName]]} { set plain 0; break }
+    if {![dict exists $latency $iterm]} continue
     lappend sinks $iterm
     set total [expr {$total + [dict get $latency $iterm]}]
   }
@@ -176,8 +179,64 @@ foreach move $moves {
     [$inst getName] $distance [[$sink getInst] getName] [$net getName] $leaf_mean]
 }
 
-# only the moved registers are legalised, and the nets of their pins are routed again
+# the moved registers' nets are longer now: on wires estimated from the placement, the driver of
+# each such net is made stronger until its pins' slew is within 60% of the Liberty limit (320 ps),
+# since routed wires come out longer than the estimate
+proc stronger_masters {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive suffix vt]} {
+    error "no drive strength in $master"
+  }
+  set found {}
+  foreach cell [get_lib_cells */${stem}*${vt}] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)f?${vt}\$" $name -> other] && $other > $drive} {
+      lappend found [list $other $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
 set moved [lmap move $moves {lindex $move 0}]
+set slew_bound [expr {0.6 * 320.0}]
+estimate_parasitics -placement
+set resized {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set old [[$driver_inst getMaster] getName]
+    set candidates [stronger_masters $old]
+    while {[net_slew $net] > $slew_bound} {
+      if {![llength $candidates]} { error "[$net getName]: slew [format %.1f [net_slew $net]] ps with [[$driver_inst getMaster] getName]" }
+      $driver_inst swapMaster [[ord::get_db] findMaster [lindex $candidates 0]]
+      set candidates [lrange $candidates 1 end]
+    }
+    set new [[$driver_inst getMaster] getName]
+    if {$new ne $old} {
+      lappend lines [format "%s: driver %s from %s to %s, slew %.1f ps on estimated wires" \
+        [$net getName] [$driver_inst getName] $old $new [net_slew $net]]
+      dict set resized $driver_inst 1
+    }
+  }
+}
+
+# only the moved registers and the resized drivers are legalised, and the nets of their pins are
+# routed again
+set moved [lsort -unique [concat $moved [dict keys $resized]]]
+foreach inst [dict keys $resized] { $inst setPlacementStatus PLACED }
 dict for {inst status} $states {
   if {$status eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
     $inst setPlacementStatus LOCKED
@@ -199,7 +258,7 @@ foreach inst $moved {
 foreach net [dict keys $changed_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-lappend lines "registers moved: [llength $moves], buffers removed: $removed, nets routed again: [dict size $changed_nets]"
+lappend lines "registers moved: [llength $moves], drivers resized: [dict size $resized], buffers removed: $removed, nets routed again: [dict size $changed_nets]"
 global_route -end_incremental -congestion_report_file $build/${stage}_congestion.rpt
 if {[llength $moves]} {
   detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1
