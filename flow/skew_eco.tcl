@@ -198,8 +198,9 @@ proc stronger_masters {master} {
 
 proc net_slew {net} {
   set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [sta::db_to_sta_pin $iterm]
+  set sta_net [get_nets [$net getName]]
+  if {[llength $sta_net] != 1} { error "no single timing net for [$net getName]" }
+  foreach pin [get_pins -of_objects $sta_net] {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
   }
