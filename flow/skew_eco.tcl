@@ -166,6 +166,8 @@ foreach move $moves {
     }
     set feed [[$old_driver findITerm A] getNet]
     dict set changed_nets $feed 1
+    # a destroyed cell's slot holds the table's free list, so nothing may write to it later
+    dict unset states $old_driver
     odb::dbInst_destroy $old_driver
     odb::dbNet_destroy $old_net
     incr removed
