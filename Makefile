@@ -232,6 +232,21 @@ check-vt-guard: $(TOP)/9_hold_eco.odb
 	@if [ -e $(VT_GUARD)/build/btb_top/9_vt_eco.odb ]; then echo "check-vt-guard: a database was written"; exit 1; fi
 	@echo "check-vt-guard: PASS, the SLVT stage stopped on the planted hold path"
 
+# the port-skew stage run with its move step made to move nothing must stop on its last guard
+SKEW_GUARD := build/skew_guard
+.PHONY: check-skew-guard
+check-skew-guard: $(TOP)/9_slew_eco.odb
+	rm -rf $(SKEW_GUARD) && mkdir -p $(SKEW_GUARD)
+	@if LEVEL=btb_top DATABASE=$< DATABASE_OUT=$(SKEW_GUARD)/9_skew_eco.odb openroad -no_init -threads $(ECO_THREADS) \
+	  -exit scripts/plant_skew_eco.tcl > $(SKEW_GUARD)/9_skew_eco.log 2>&1; then \
+	  echo "check-skew-guard: the port-skew stage passed with no register moved"; exit 1; fi
+	@grep -q '^planted: ' $(SKEW_GUARD)/9_skew_eco.log || { tail -5 $(SKEW_GUARD)/9_skew_eco.log; \
+	  echo "check-skew-guard: fault not planted"; exit 1; }
+	@grep -q '^registers moved: 0,' $(SKEW_GUARD)/9_skew_eco.rpt || { echo "check-skew-guard: a register was moved"; exit 1; }
+	@if ! line=$$(grep -m1 'a port register is still' $(SKEW_GUARD)/9_skew_eco.log); then tail -5 $(SKEW_GUARD)/9_skew_eco.log; \
+	  echo "check-skew-guard: the stage failed without its guard's message"; exit 1; fi; echo "$$line"
+	@echo "check-skew-guard: PASS, the port-skew stage stopped on the register it was kept from moving"
+
 include flow/backend.mk
 
 clean-flow:
