@@ -403,7 +403,7 @@ signoff-top-eco: $(ECO_TOP)/handoff/btb_top.gds signoff-bank-eco
 
 own-checks: handoff
 	@mkdir -p build
-	flock --exclusive $(TOP_LOCK) $(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top check-vt-guard
+	flock --exclusive $(TOP_LOCK) $(MAKE) --no-print-directory flat-timing flat-timing-eco port-clock xcheck check-floorplan-bank check-floorplan-top check-vt-guard check-skew-guard
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top SCAN_STAGE=final
 	LEVEL=btb_bank DATABASE=$(ECO)/btb_bank/final.odb scripts/scan_shift.sh build/scan_sim/btb_bank_eco
 
