@@ -254,6 +254,5 @@ covers each fix.
        state the same way, so the gated flops' scan inputs are mended there.
        Each level's placement puts a buffer at ``test_mode``'s pin, since
        ``buffer_ports`` skips an input held constant in the functional SDC.
-     - ``scripts/probe_shift_clocks.tcl``; run 25's sign-off of the bank,
-       the ECO bank and the top, whose shift items all pass (the top's
-       verdict fails on port skew in the functional mode)
+     - ``scripts/probe_shift_clocks.tcl``; run 26's sign-off of all four
+       configurations, whose shift items all pass

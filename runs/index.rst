@@ -280,6 +280,16 @@ both corners' Liberty loaded. Sign-off figures are marked as such.
      - 0
      - 0
      - bank 26,088 and top 14,248 cells at synthesis
+   * - 26 port-skew stage on the top's routed database
+     - f9d09a0, 8083cca (stage stopped), 8ccbeff (finish crashed), 33974e2, a68b790 (pending list emptied)
+     - btb_top, ECO top (from run 25's routed top); bank and ECO bank sign-off again
+     - all four SIGNOFF PASS; port skew 52.8 ps at SS (limit 58.8); own checks pass
+     - bank +18.1, ECO bank +12.6, top +4.6, ECO top +5.0 (sign-off)
+     - 0
+     - bank +8.5, ECO bank +8.5, top +7.7, ECO top +7.7 (sign-off)
+     - 0
+     - 0
+     - top: 1 register moved 99.1 um, 1 resized, 1 buffer removed
 
 Records of the runs that decided something follow.
 
@@ -307,3 +317,4 @@ Records of the runs that decided something follow.
    23-port-reference-trial
    24-release
    25-register-port-and-shift
+   26-top-port-skew

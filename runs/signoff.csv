@@ -32,33 +32,33 @@ btb_bank_eco,timed_endpoints,13896
 btb_bank_eco,wire_length_um,190907
 btb_top,bench_lookup_latency_cycles,6
 btb_top,bench_lookups_per_cycle,2
-btb_top,cell_area_um2,3475.8
+btb_top,cell_area_um2,3429.38
 btb_top,core_area_um2,148142
 btb_top,die_area_um2,151688
-btb_top,excepted_endpoints,1460
+btb_top,excepted_endpoints,1536
 btb_top,exceptions,16
-btb_top,hold_slack_ns,0.008804
+btb_top,hold_slack_ns,0.007718
 btb_top,max_delays_ns,1.176
 btb_top,period_ns,1.176
-btb_top,power_mw,133.083
-btb_top,setup_slack_ns,0.007898
-btb_top,synth_cells,14324
-btb_top,timed_endpoints,17292
-btb_top,wire_length_um,381499
+btb_top,power_mw,133.142
+btb_top,setup_slack_ns,0.004557
+btb_top,synth_cells,14248
+btb_top,timed_endpoints,17368
+btb_top,wire_length_um,376647
 btb_top_eco,bench_clear_sweep_cycles,4355
 btb_top_eco,bench_lookup_latency_cycles,6
 btb_top_eco,bench_lookups_per_cycle,2
 btb_top_eco,bench_sweep_cycles,8707
-btb_top_eco,cell_area_um2,3475.8
+btb_top_eco,cell_area_um2,3429.38
 btb_top_eco,core_area_um2,148142
 btb_top_eco,die_area_um2,151688
-btb_top_eco,excepted_endpoints,1460
+btb_top_eco,excepted_endpoints,1536
 btb_top_eco,exceptions,16
-btb_top_eco,hold_slack_ns,0.008804
+btb_top_eco,hold_slack_ns,0.007718
 btb_top_eco,max_delays_ns,1.176
 btb_top_eco,period_ns,1.176
-btb_top_eco,power_mw,133.143
-btb_top_eco,setup_slack_ns,0.006692
-btb_top_eco,synth_cells,14324
-btb_top_eco,timed_endpoints,17292
-btb_top_eco,wire_length_um,381499
+btb_top_eco,power_mw,133.214
+btb_top_eco,setup_slack_ns,0.005005
+btb_top_eco,synth_cells,14248
+btb_top_eco,timed_endpoints,17368
+btb_top_eco,wire_length_um,376647
